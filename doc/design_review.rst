@@ -1,0 +1,139 @@
+Merino-RLE design review
+========================
+
+The plan was reviewed against the requirements before design work began. Each
+fault below was shown by working a concrete case through the plan, and the
+specification (Merino-RLE specification) and the interface document
+(Merino-RLE interface) describe the design with its fix. Row 8 came from a
+second reading of the corrected plan. Testbench runs are named by their
+``+test=`` argument. The four-state reset simulation and the routed runs are
+runs of the project's scripts and flow, recorded in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 34 14
+
+   * - row
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - test or run
+   * - 1
+     - The origin order was kept in each attachment's association word.
+       Attachments 3 and 9 both use table 5. A rank change written to
+       attachment 3 before attachment 9 gives one table and destination two
+       different winners, and no commit covers the change.
+     - high
+     - The four 2-bit ranks are held in the level 0 root, indexed by
+       {table, epoch}. The order belongs to the table and changes with its
+       commit.
+     - ``+test=commit`` (origin order rewrite with two attachments on one
+       table), ``+test=select``
+   * - 2
+     - Reset cleared the epoch bits and kept the memories. A table rewritten in
+       its old epoch before reset, or a reset between a commit and the landing
+       of an earlier word's payload, leaves lookups walking half a table
+       after reset.
+     - high
+     - Each slice has a live bit for each table, cleared by reset and set by
+       a commit. A table that is not live answers miss, and software rewrites
+       each table before committing it after reset.
+     - ``+test=reset`` (reset in mid-rewrite, lookup in the first cycle after
+       reset, then rewrite, commit and lookup)
+   * - 3
+     - ``req_ready`` was loaded with 1 on the edge before reset took effect.
+       A request or a configuration beat then completed its handshake at the
+       edge at which the logic behind the port was reset, and was lost.
+     - high
+     - ``req_ready`` falls one edge before the logic behind it enters reset.
+     - ``+test=reset`` (reset with requests offered on all eight pipelines)
+   * - 4
+     - A commit took a bubble. A rewrite of k words cost each pipeline k+1
+       lookups where k are allowed, and the throughput figure counted the
+       commit as a word and still read 100%.
+     - medium
+     - A commit writes registers only and takes no bubble. The throughput
+       figure counts memory words only.
+     - ``+test=workload`` (``lookup_slots_pct`` with commits in the traffic),
+       ``+test=commit``
+   * - 5
+     - The epoch registers sat behind a clock gate enabled by a commit, which
+       is low in reset, so the synchronous reset never reached them. The RTL
+       and a netlist that starts from all ones then disagree on the first
+       lookups.
+     - medium
+     - A clock gate in front of reset registers has the reset in its enable.
+     - four-state reset simulation, ``+test=reset`` on the netlist
+   * - 6
+     - Hold at the SRAM inputs was missing from the cell budget. Buffered for
+       about 63 ps each, the 853 write-data pins of a slice take 3,400 to
+       4,250 cells, about a fifth of the slice.
+     - medium
+     - The write data is registered on the falling edge in each channel. The
+       remaining hold cells (about 1,500 a slice) are budgeted, and the level
+       hop's second cycle carries about 100 ps for them.
+     - the slice's routed run (hold at FF, cell count after hold repair)
+   * - 7
+     - With a synchronized reset the ports keep accepting for the
+       synchronizer's latency after ``rst_n`` falls, and those requests are
+       then discarded.
+     - medium
+     - None to the reset scheme. The requirement binds from the moment the
+       logic behind a port is in reset, and no ASAP7 scan flop has an
+       asynchronous clear. The interface document states the latency and the
+       requests that get no response.
+     - ``+test=reset`` (reset in mid-traffic, scoreboard discarding the
+       stated window)
+   * - 8
+     - The write scheduler could not refuse a beat. With eight beats waiting,
+       a repeated stream of three propagation words, node words of levels 7,
+       5, 3 and 0 and one association word (15 beats) lands 19, 19, 19, 17,
+       13, 9, 3 and 1 cycles after its slots. Its bubbles fall in cycles 0, 1,
+       2, 5, 10, 15, 22 and 25, and ``req_ready[0]`` is high in the other 18
+       of the 26 cycles. Each round accepts 18 beats and uses 15, so the
+       backlog grows by three beats a round until a finite buffer loses a
+       word.
+     - high
+     - Items start one at a time. A queue of two waiting items and a guard
+       that holds ``req_ready[0]`` low while an item waits lose no accepted
+       beat. Items whose last beats are at least R+1 edges apart, and 20
+       edges always, never wait, and pipeline 0 then loses only its bubbles.
+       A concurrent assertion in the RTL checks that the queue never
+       overflows.
+     - ``+test=burst`` (long-delay words followed by short ones, the guard)
+
+Lesser points taken into the design:
+
+* A macro is enabled only for a write or for a valid slot whose walk goes on,
+  because the kit's model clears the array on an unknown address
+  (Merino-RLE specification, Slice pipeline).
+* Every macro has a model written by the project, because the kit ships an
+  empty stub for fakeram7_128x64 (Merino-RLE specification, Tables and
+  formats).
+* Candidates are registered with their eligibility at edge 20 (Merino-RLE
+  specification, Selection).
+* The level 7 popcount and the epoch multiplexer are in the timing budget
+  (Merino-RLE specification, Timing budget).
+* The window in which a pipeline 0 lookup overtakes a configuration word is
+  stated (Merino-RLE interface, Ordering), and ``+test=writes`` checks it.
+* The falling-edge scan flops stand at the head of their chains (Merino-RLE
+  specification, Test).
+* Slice timing views are written one corner a session without
+  ``set_driving_cell``, with 5 ps of hold kept inside the slice (Merino-RLE
+  specification, Timing budget).
+* The top outline uses 10 um channels against the limit of 12 um (Merino-RLE
+  specification, Top floorplan).
+
+Points left to the design, and where each is handled:
+
+* ``scan_en`` is held constant by case analysis, so its port buffer is
+  inserted explicitly (Merino-RLE specification, Test).
+* A top chain must not end on the first stage of the reset synchronizer
+  (Merino-RLE specification, Test, and Merino-RLE interface, Scan).
+* A configuration beat carries 32 data bits of its 54 free bits, so a result
+  word costs pipeline 0 four beats. This is kept, because an item occupies
+  the scheduler for up to 20 edges and the beats are not the limit
+  (Merino-RLE interface, Configuration beats).
+* The depth of the payload queue is derived so that no beat accepted while
+  ``req_ready[0]`` is high is lost (row 8, and Merino-RLE interface,
+  Configuration rate).

@@ -1,0 +1,529 @@
+Merino-RLE specification
+========================
+
+Merino-RLE is the route lookup cluster of the DPU's transit gateway. Eight
+packet pipelines each own a slice, and every slice holds a full copy of the
+route tables. The top parses in-band configuration on pipeline 0 and writes
+every table word into all eight slices in the same cycle. The port-level
+behaviour is given in the interface document (Merino-RLE interface). This
+document gives the structure that implements it.
+
+Levels
+------
+
+===== ============== ===================== =========== ===========================
+level module         instances             layers      planned size
+===== ============== ===================== =========== ===========================
+slice merino_slice   u_slice0 to u_slice7  M1 to M5    20,000 cells, 12 SRAMs
+top   merino_top     1                     M1 to M7    11,000 own cells
+===== ============== ===================== =========== ===========================
+
+With the slices, the top holds about 171,000 cells and 96 SRAMs. There is one
+clock, ``clk``. Mode ``func`` runs it at 1,040 ps (962 MHz) and mode ``shift``
+at 10 ns with ``scan_en`` held at 1.
+
+Tables and formats
+------------------
+
+The formats of the request, the response, the configuration beat and the
+table words are given in the interface document (Merino-RLE interface, sections
+Request word, Response word, Tables and Configuration beats). They are not
+repeated here. Each slice holds twelve macros.
+
+=============== ================ ========= ============ ==============
+table           macro            per slice words x bits size (um)
+=============== ================ ========= ============ ==============
+association map fakeram7_64x21   1         64 x 21      5.51 x 11.2
+propagation map fakeram7_128x64  1         128 x 64     16.72 x 21.6
+node memory     fakeram_256x64   8         256 x 64     16.72 x 42.0
+result memory   fakeram_256x128  2         256 x 128    16.72 x 84.0
+=============== ================ ========= ============ ==============
+
+Each macro is instantiated through a wrapper, and the wrapper's simulation model
+is written by the project. The kit ships only an empty stub for
+fakeram7_128x64, and its other models OR a written word into the old contents
+and clear the whole array when an enabled access has an unknown address. The
+pipeline avoids such an access (see Slice pipeline).
+
+A result entry holds ``CANDIDATES`` records of 17 bits, and the parameter
+``CANDIDATES`` is 7. The accepted range is 4 to 7, and 7 is also the most that
+fit one 128-bit word (7 x 17 = 119 bits). Because each record adds a 64-to-1 eligibility
+multiplexer, 18 register bits at edge 20 and one input to the compare, the
+count moves the slice's size more than any other parameter. It is fixed after
+the first synthesis, at the value that comes nearest the planned 20,000 cells a
+slice. The cell counts that decided it are in the run records.
+
+Slice ports
+-----------
+
+=============== ========= ===== ==============================================
+port            direction width use
+=============== ========= ===== ==============================================
+clk             in        1     clock
+rst_n           in        1     synchronous reset from the top, active low
+req_valid       in        1     request valid
+req_ready       out       1     request ready, from a register
+req_data        in        56    request word
+rsp_valid       out       1     response valid, from a register
+rsp_data        out       24    response word, from a register
+cfg_bubble      in        1     drop ``req_ready`` for the next cycle
+cfg_write       in        1     payload valid on ``cfg_target``, ``cfg_addr``, ``cfg_data``
+cfg_target      in        4     0 to 7 node level, 8 association, 9 propagation, 10 result, 15 commit
+cfg_addr        in        9     word address, or {epoch, table} in bits 7:0 for a commit
+cfg_data        in        128   write data
+scan_en         in        1     scan shift enable
+scan_in         in        2     chain inputs
+scan_out        out       2     chain outputs, tied low until the chains are stitched
+=============== ========= ===== ==============================================
+
+Every input is registered at the slice edge. ``req_ready`` is the register
+``rst_n & !cfg_bubble`` sampled at each edge, so it falls one edge before the
+slice's own reset register takes effect.
+
+Configuration bus timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A payload that the slice samples at edge E with ``cfg_write`` high reaches the
+target macro's write port at edge E+1. A commit sampled at edge E sets the
+epoch and live bits of its table at edge E+1. A bubble sampled at edge E holds
+``req_ready`` low between edges E and E+1, so the slot of edge E+1 is empty.
+
+The top puts a word's bubble on the bus at edge S and its payload at edge S+R,
+where R is the target's landing delay. The slice samples the bubble at S+1, the
+bubble slot is S+2, and the payload is written at S+R+2, the edge at which the
+bubble slot passes that macro's read stage. A macro therefore never sees a read
+and a write in the same cycle. A commit put on the bus at S is seen by lookups
+accepted at S+1 and later.
+
+Slice pipeline
+--------------
+
+The pipeline never stalls. An empty slot flows down it with its valid bit low.
+A macro is enabled only for a write, or for a valid slot whose walk still goes
+on, so an unknown address never reaches an enabled macro. A macro's output is
+used only in the cycle after its read.
+
+===================== ===================================================================
+edge after acceptance step
+===================== ===================================================================
+0                     request registered
+1                     association map read
+2                     association word registered, root index {table, epoch[table]} and live bit
+3 + 2k, k = 0 to 7    level k node read
+4 + 2k                level k node registered with its external popcount and internal match
+19                    result memory and propagation map read
+20                    candidates and their eligibility registered
+21                    winner registered
+22                    response registered at the slice output
+===================== ===================================================================
+
+Latency is 22 cycles, two under the specification's limit of 24. Landing
+delays (edge of the read stage after acceptance) are 1 for the association map,
+3+2k for node level k, and 19 for the propagation map and the result memory.
+
+A slot carries its valid bit, tag, destination, route table, origin order,
+match index with its match bit, and a miss bit. The miss bit is set at edge 2
+when the opcode is not a lookup, the association word is not valid or the
+table is not live. A slot with the miss bit set keeps its valid bit and gets
+its response, but enables no further macro.
+
+Write data is registered on the falling edge of ``clk`` in each logic channel,
+beside the macros it feeds, from the rising-edge register at the slice edge.
+It holds for half a cycle after the writing edge, so the write data pins need no
+hold buffers.
+
+Each slice has an epoch bit and a live bit for each of the 128 tables. Reset
+clears both.
+
+Trie walk
+~~~~~~~~~
+
+The root is formed in the cycle that ends at edge 2. The route table field of
+the association word selects the table's epoch and live bits through a 128-to-1
+multiplexer, and {table, epoch} is registered as the level 0 address. In the
+next cycle it passes the address multiplexer of the level 0 macro.
+
+Level k is read at edge 3+2k and hands level k+1 its address at edge 5+2k. A
+level hop thus takes two cycles, the most that the specification allows.
+
+====== ============== ============================================= ==========================================
+cycle  edges          logic                                         registered at the end
+====== ============== ============================================= ==========================================
+first  3+2k to 4+2k   node read, stride value s from the            walk-on bit, external count, child base,
+                      destination, external bit s and the popcount  match bit, internal count, result base,
+                      of the external bits below s, internal match  and the origin order at level 0
+                      (largest l) and the popcount of the internal
+                      bits below it
+second 4+2k to 5+2k   child base plus external count (modulo 256),  level k+1 read, match index and match bit
+                      result base plus internal count (modulo
+                      512), 2:1 address multiplexer and enable of
+                      level k+1
+====== ============== ============================================= ==========================================
+
+The external count has 4 bits. The internal count has 4 bits at levels 0 to 6
+and 5 bits at level 7. A new match index replaces the one carried from a
+shallower level only when the node has an internal match. The enable of level
+k+1 is the write enable of that macro, or the slot's valid bit with the walk-on
+bit set and the miss bit clear. The address multiplexer's select is the
+registered write select of the macro.
+
+The first cycle is the longer. Level 7 has no external bitmap, but its internal
+bitmap has 31 bits, and its masked popcount is the longest path of the walk. The
+second cycle of level 7 forms the result index and drives the address pins of
+both result memories. For a valid slot with a match and no miss, bit 8 of the
+index enables one of them, and the propagation map is enabled with it.
+
+A walk that ends before level 7 still passes the remaining level stages with
+their macros disabled, and the response keeps its fixed latency.
+
+Selection
+~~~~~~~~~
+
+========== ============================================================= ==========================================
+edges      logic                                                         registered at the end
+========== ============================================================= ==========================================
+19         result memory read by the match index, propagation map read   read data held at the macro outputs
+           by the route table
+19 to 20   result word chosen by index bit 8, seven 64-to-1 multiplexers seven records and their eligible bits
+           on the propagation word, valid and kind decode
+20 to 21   key of each eligible record (length, static or blackhole,     winner's kind and attachment, and a bit
+           inverted rank of its origin class), seven-way compare         that any record was eligible
+21 to 22   outcome from the winner, the miss bit and the match bit       response word
+========== ============================================================= ==========================================
+
+The key has 9 bits: the 6-bit length, one bit that is set for static and
+blackhole records, and 3 minus the rank of the record's origin class in the
+slot's origin order. The larger key wins. The compare keeps the lower record
+number when two keys are equal, which gives the last rule of the selection
+order.
+
+Top
+---
+
+The top splits pipeline 0 at its port. Beats go to the parser and lookups to
+slice 0. ``req_ready[0]`` is slice 0's ready, gated by the configuration queue's
+guard. The parser gathers chunks into the staging word. The write scheduler
+starts one item at a time, as the interface document gives, and drives the
+``cfg_*`` bus from registers to all eight slices.
+
+The write scheduler has one running item and a queue of items that have not
+started. For a word it puts the bubble on the bus at the item's start edge
+S and the payload at S+R, and a commit goes on the bus at S. The next item
+cannot start before S+R+1, and the bus therefore carries at most one payload or
+commit in a cycle. The depth of the queue and the guard on ``req_ready[0]`` are
+given in the interface document (Merino-RLE interface, section Configuration
+rate). A concurrent assertion in the RTL checks that the queue never
+overflows.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each pipeline accepts one request per cycle, less one cycle for each table word
+written. Pipeline 0 also carries the configuration beats. The testbench's
+sustained workload reports two figures:
+
+* ``lookup_slots_pct``, the accepted requests on all pipelines plus eight for
+  each memory word written (commits not counted), as a percentage of eight
+  times the cycles of the measured window
+* ``latency_cycles``, the largest number of cycles from the edge that accepts a
+  lookup to the edge that presents its response
+
+With configuration traffic inside the rate of the interface document,
+``lookup_slots_pct`` is 100 and ``latency_cycles`` is 22.
+
+Floorplan
+---------
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The slice is placed R0 in the north row of the top, with its outer edge to the
+north, and MX in the south row. Directions here are for R0. Four macro columns
+run from the outer edge towards the inner edge and face two logic channels.
+Each macro has its signal pins on one long side, with the address, enable and
+clock pins at its end toward the outer edge and the read data toward the inner
+edge. The columns are oriented so that all macro pins face a channel.
+
+====== ================== =========== ================================================ ==========
+column position           orientation macros, from the outer edge                      height (um)
+====== ================== =========== ================================================ ==========
+A      west slice edge    MY          association map, levels 1, 3 and 5               137.2
+B      inner, west        R0          levels 0, 2 and 4                                126.0
+C      inner, east        MY          result memory 0, level 6                         126.0
+D      east slice edge    R0          result memory 1, propagation map, level 7        147.6
+====== ================== =========== ================================================ ==========
+
+Channel 1, between columns A and B, is the request side. The walk goes down it
+from the outer edge, alternating across the channel from the association map
+in A to level 5 in A. Each level stands further from the outer edge than the
+level before it (level 0 at 0 um, level 1 at 11.2, level 2 at 42.0, level 3 at
+53.2, level 4 at 84.0, level 5 at 95.2). Each level's read data thus come out
+near the next level's address pins. A corridor along the inner edge, under all
+four columns, joins channel 1 to channel 2 and holds the edge registers of the
+``cfg_*`` bus. Columns B and C stand back to back, and channel 2, between C and
+D, leads the walk back to the outer edge. Levels 6 and 7 stand next to the
+corridor, the propagation map above level 7, and the result memories at the
+outer end, beside the selection logic and the response registers.
+
+The hop from level 5 to level 6 through the corridor, and the hop from level 7
+to the address pins of the result memories, carry the longest wires of the
+walk, about 100 to 150 um. The node registers of levels 5 and 7 are placed
+beside their macros, so that these wires fall in the second cycle of the hop,
+the shorter one.
+
+================================ ============================================= =====
+slice edge                       pins                                          count
+================================ ============================================= =====
+outer edge, over channel 1       ``req_valid``, ``req_ready``, ``req_data``    58
+outer edge, over channel 2       ``rsp_valid``, ``rsp_data``                   25
+inner edge, at the corridor      ``cfg_*``, ``clk``, ``rst_n``, scan ports     150
+================================ ============================================= =====
+
+The outline is derived from the macro sizes. The four columns are
+4 x 16.72 = 66.88 um wide, and the two channels take about 35 um each, which
+gives a width of about 137 um. The tallest column, D, is 84 + 21.6 + 42 =
+147.6 um. Below it 19.4 um remain for the corridor and the halos, which gives a
+height of 167 um. Under the shorter inner columns the corridor is 41 um deep.
+
+The macros cover 8 x 16.72 x 42.0 + 2 x 16.72 x 84.0 + 16.72 x 21.6 + 5.51 x
+11.2 = 8,850 um2 of the 22,879 um2 outline. With about 3,300 um2 of standard
+cells for the planned 20,000 cells, the utilization is (8,850 + 3,300) / 22,879
+= 53%, the specification's starting utilization. The floorplan script sets the
+outline from the synthesized cell area with the same arrangement. The figures
+here describe the first outline.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is a rectangle of about 616 x 356 um. Coordinates are from its
+southwest corner.
+
+============================================ ============= ============
+region                                       x (um)        y (um)
+============================================ ============= ============
+monitor keep-out                             0 to 30       0 to 30
+west strip (top logic)                       0 to 34       30 to 350
+south port strip                             34 to 616     0 to 6
+south row, slices 4 to 7 (MX)                34 to 612     6 to 173
+spine                                        34 to 612     173 to 183
+north row, slices 0 to 3 (R0)                34 to 612     183 to 350
+north port strip                             0 to 616      350 to 356
+============================================ ============= ============
+
+Slice p and slice p+4 stand at x = 34 + 147p to 171 + 147p. The width is
+4 x 137 + 3 x 10 + 34 + 4 = 616 um, from four slices, three 10 um channels, the
+34 um west strip and a 4 um east margin. The height is 2 x 167 + 10 + 2 x 6 =
+356 um, from two rows, the 10 um spine and two 6 um strips for the port
+buffers. Channels and the spine are 10 um against the specification's limit of
+12 um.
+
+The west strip holds the pipeline 0 split, the parser, the write scheduler and
+the reset synchronizer, next to slice 0. The 30 x 30 um keep-out of the chip's
+thermal and process monitor lies at the south end of the strip and carries no
+cell, wire or grid shape. Both rows start east of it, at x = 34 um, and the
+ports of pipelines 4 and 5 stay on the south edge beside their slices.
+
+================================================ ====== =======================================
+pins                                             edge   position
+================================================ ====== =======================================
+pipeline p = 0 to 3 (request, ready, response)   north  over slice p, request over its channel 1
+                                                        and response over its channel 2
+pipeline p = 4 to 7                              south  over slice p, in the same way
+``clk``, ``rst_n``, ``scan_en``, scan chains     west   north of the keep-out (y above 30 um)
+================================================ ====== =======================================
+
+Each pipeline has 83 signal pins over its 137 um slice. The supply pins are
+the top's M7 straps (see Power). The ``cfg_*`` bus, reset and scan reach the
+slices along the spine, where the inner edges of both rows face each other.
+
+Clocking
+--------
+
+``clk`` enters on the west edge. Mode ``func`` runs it at 1,040 ps in the base
+revision and 1,000 ps after the ECO, with ``scan_en`` at 0. Mode ``shift`` runs
+it at 10 ns with ``scan_en`` at 1. Setup uncertainty is 3% of the period
+(31.2 ps in ``func``) and hold uncertainty 8 ps.
+
+Each slice has a clock tree built in the slice's database from its ``clk`` pin.
+The SRAM clock pins are sinks of the register tree, not of a separate macro
+tree. A macro and the registers around it then share one tree and its skew. The
+top's tree drives the eight slice clock pins and the top's registers. It is
+balanced against the slice insertion delay given by the slice's timing views,
+so a register in the west strip and a register inside a slice see about the
+same latency.
+
+Clock gates are ICGx1 cells behind a wrapper, with their test enable on
+``scan_en``. Each group of pipeline registers is gated by the valid bit of the
+slot that it loads, and the valid bits themselves are not gated. The epoch and
+live registers are gated by a commit, and the staging word by a write-chunk
+beat. The enable of a gate in front of reset registers is given under Reset.
+
+The write-data registers of the channels are the only falling-edge registers.
+The path from the slice edge register to them and the path from them to the
+macros' write-data pins are half-cycle paths of 520 ps (500 ps after the ECO),
+timed as ordinary paths without exceptions.
+
+Reset
+-----
+
+``rst_n`` passes a two-stage synchronizer (behind a wrapper) and one
+distribution register, which drives every slice's ``rst_n``. The top's control
+logic is reset by a second register after the distribution register, so it
+enters reset at the same edge as the slices. Let t be the first edge at which
+the first synchronizer stage samples ``rst_n`` low.
+
+===== ================================================================ ================================
+edge  register that samples the reset                                  result
+===== ================================================================ ================================
+t     first synchronizer stage
+t+1   second synchronizer stage
+t+2   distribution register                                            slice ``rst_n`` pins low
+t+3   ``req_ready`` registers, and the reset registers of the slices   ``req_ready`` low on all
+      and of the top                                                   pipelines
+t+4   control registers                                                control state reset
+===== ================================================================ ================================
+
+``req_ready`` is thus low one edge before the logic behind it enters reset,
+and no transfer completes at the edge at which reset takes effect. Release runs
+through the same stages, and a request can be accepted at u+4, where u is the
+first edge at which the first stage samples ``rst_n`` high. The requests and
+items that reset discards are given in the interface document (Merino-RLE
+interface, section Reset).
+
+Only control state is reset: the slot valid bits, the parser and the write
+scheduler with its queue, and the epoch and live bits. All registers use
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. A clock
+gate in front of reset registers has the reset in its enable, because their
+functional enable is low during reset and the reset would not reach them
+otherwise.
+
+Power
+-----
+
+===== ============================================= ============================
+level grid                                          supply pins
+===== ============================================= ============================
+slice M1 and M2 rails along the rows, M5 straps     M5 straps
+top   M6 and M7 straps, joined to the slice M5      M7 straps
+===== ============================================= ============================
+
+The slice's M5 straps cross the SRAMs' M4 supply stripes and join them. The
+top's M7 straps are the feed of the whole block. The static IR drop limit of
+3% per rail is shared out as 1.0% inside the slice and 2.0% in the top, because
+the drops of the two levels add.
+
+For the IR analysis the SRAMs draw 3 mW for each 256x64, 5 mW for each 256x128
+and 1 mW for each smaller macro. A slice's SRAMs then draw 8 x 3 + 2 x 5 + 2 x 1
+= 36 mW, and those of the eight slices 288 mW. The cells' power comes from the
+activity of the testbench's sustained workload.
+
+Test
+----
+
+Scan uses mux-D flops, SDFH for rising-edge registers and SDFL for the
+falling-edge write-data registers. The top has 18 chains.
+
+=========== ============= ==========================
+chains      through       length
+=========== ============= ==========================
+2p, 2p+1    slice p       about 1,700 flops each
+16, 17      top logic     the top's flops, split in two
+=========== ============= ==========================
+
+The falling-edge registers stand at the head of their chains. No chain ends on
+the first stage of the reset synchronizer. Shift runs at 100 MHz, and loading a
+slice chain takes about 17 us. ``scan_en`` is held constant by case analysis in
+both modes and is not timed as a signal. Its port buffer and fanout tree are
+therefore inserted explicitly.
+
+Timing budget
+-------------
+
+The SRAM views are typical only, so they carry a 10% derate. All figures in
+this section rest on those views and are estimates made before synthesis.
+Measured values, with the run that gave each, stand in the run records.
+
+================================= ========= =========
+quantity                          typical   derated
+================================= ========= =========
+SRAM clock to output              218 ps    240 ps
+SRAM setup                        50 ps     55 ps
+SRAM hold                         50 ps     55 ps
+================================= ========= =========
+
+At 1,040 ps the setup uncertainty is 31.2 ps. Data must then reach a register
+by 1,008.8 ps less the register's setup, and an SRAM input by 1,040 - 31.2 - 55
+= 953.8 ps. At 1,000 ps the same figures are 970 ps and 915 ps. Paths are
+timed with 5% OCV. The path estimates below are arrival times from the
+launching edge.
+
+=============================================== ============ ========================================
+path                                            estimate     note
+=============================================== ============ ========================================
+level hop, first cycle, levels 0 to 6           510 ps       240 ps of SRAM output, 16-bit popcount
+level hop, first cycle, level 7                 660 ps       31-bit internal popcount
+level hop, second cycle                         490 ps       with about 100 ps of hold delay at the
+                                                             next macro's address pins
+root index with its 128-to-1 epoch multiplexer  600 ps       association map output to a register
+selection, first cycle                          530 ps       result word to the eligibility registers
+=============================================== ============ ========================================
+
+Each path leaves room at 1,000 ps for the ECO revision. The longest, the level 7
+first cycle, has about 970 - 660 = 310 ps less the register's setup.
+
+Port paths go straight to or from registers. The request input is registered
+at the slice edge, and on pipeline 0 also at the split. ``req_ready`` and the
+response leave from registers, and the guard of pipeline 0 adds one gate to
+``req_ready[0]``. The launching register's clock insertion delay counts against
+the output budgets.
+
+========================= ================= ======================= =======================
+port                      outside           inside at 1,040 ps      inside at 1,000 ps
+========================= ================= ======================= =======================
+request input             42% of period     572 ps                  550 ps
+``req_ready`` output      40% of period     592.8 ps                570 ps
+response output           45% of period     540.8 ps                520 ps
+========================= ================= ======================= =======================
+
+The inside figures are the rest of the period less the setup uncertainty. The
+``cfg_*`` bus has one cycle from the spine register in the west strip to the
+slice edge register, over a buffered route of up to about 600 um.
+
+Hold at the SRAM inputs is the main cost in cells. Each input needs about
+55 + 8 = 63 ps beyond its launch at FF, which is four or five BUFx2 cells. The
+falling-edge launch spares the 853 write-data pins of a slice (3,400 to 4,250
+buffers). The 117 address and enable pins (10 on each 256-word macro, 9 on the
+propagation map and 8 on the association map) need about 470 to 590 buffers,
+and with the shift paths the budget is about 1,500 hold cells in each slice's
+20,000.
+
+Slice timing views for the top are written one corner a session, from an SDC
+without ``set_driving_cell``, and 5 ps of hold margin is kept inside the slice
+for flat timing across the hierarchy.
+
+Vt use
+------
+
+Cells are LVT, with RVT where slack allows. SLVT cells are at most 24% of the
+cells of each level in the base revision and 28% after the ECO. In a slice of
+20,000 cells that is about 4,800 and 5,600 cells. The 800 cells of headroom
+exceed the ECO's change limit of about 600 instances, and the change limit
+binds first.
+
+Revisions
+---------
+
+========== ========= ======== =================== =================================================
+revision   clock     period   setup uncertainty   how it is reached
+========== ========= ======== =================== =================================================
+base       962 MHz   1,040 ps 31.2 ps             the full flow from RTL to GDS
+ECO        1.0 GHz   1,000 ps 30 ps               timing ECO rounds on the routed base databases
+========== ========= ======== =================== =================================================
+
+Both revisions ship. The ECO works on the routed slice and top databases of
+the base revision by sizing, Vt swaps and buffer insertion only. Function,
+floorplan, macros, pins and the clock tree stay frozen. At most 3% of each
+level's instances are changed or added, which is about 600 in a slice and about
+330 in the top, and no other instance is moved. There are at most three rounds.
+Each round's WNS, TNS, hold and count of changed instances are recorded in the
+run records.
