@@ -1,0 +1,21 @@
+SYNTH = gatesyn
+PNR = laypnr
+SIM = poppy
+EQCHECK = eqcheck
+VIEWER = openroad
+
+# command lines
+# Every run takes the same pinned thread count, so that a rerun repeats.
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT)
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit
+SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
+# equivalence takes its thread count from the job file's threads key
+EQCHECK_RUN = $(EQCHECK) --config
+
+# integration run
+# It also stops at a constraint that matches nothing or a value that the router
+# would guess, and the hook names the checks by which it ends.
+PNR_CHECK_RUN = $(PNR) --no-guess -no_init -no_splash -threads $(THREADS) -exit
+PNR_CHECK_HOOK = tools/ci_checks.tcl
