@@ -1,0 +1,11 @@
+# content stamps
+# A stage depends on the stamp of its inputs, and the stamp is rewritten only
+# when their content changes, so a new date alone never redoes a stage.
+define content_stamp
+@mkdir -p $(dir $(1))
+@cat $(2) | md5sum > $(1).new
+@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:

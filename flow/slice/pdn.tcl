@@ -1,0 +1,26 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# cell rows and straps
+# The M5 straps are the slice's supply pins, where the top joins them from M6. At a
+# pitch of 5.4 um every sram, the 5.5 um association map too, lies under at least one
+# pair, which also takes up the srams' M4 stripes.
+define_pdn_grid -name core -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# srams
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend srams [[$inst getMaster] getName] }
+}
+define_pdn_grid -name srams -macro -cells [lsort -unique $srams] -halo {1.0 1.08 1.0 1.08}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
