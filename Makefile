@@ -1,11 +1,50 @@
 BUILD ?= build
 THREADS ?= 4
+SIGNOFF ?= signoff
 
 include flow/common.mk
 include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
 
-.PHONY: all place
+.PHONY: all place ci ci-function ci-early ci-floorplan ci-floorplan-faults
 all: place
 place: slice-place top-place
+
+# integration checks
+CI_OUT = $(BUILD)/ci
+
+ci: ci-function slice-ci-place slice-equivalence ci-early ci-floorplan ci-floorplan-faults
+
+ci-function:
+	$(SIGNOFF) run signoff/merino_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/slice-function
+	$(SIGNOFF) run signoff/merino_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top-function
+
+ci-early: slice-place top-place
+	$(SIGNOFF) run signoff/merino_slice.toml --early $(SLICE_BUILD)/results/3_place.def --out $(CI_OUT)/slice-early
+	$(SIGNOFF) run signoff/merino_top.toml --early $(TOP_BUILD)/place.def --out $(CI_OUT)/top-early
+
+# floorplan and scan targets
+FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit checks/floorplan.tcl
+SLICE_CHECK_LEFS = $(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_SRAM_LEFS)
+TOP_CHECK_LEFS = $(SLICE_CHECK_LEFS) $(SLICE_ABSTRACT)/merino_slice.lef
+
+ci-floorplan: slice-place top-place
+	LEVEL=slice DEF=$(SLICE_BUILD)/results/3_place.def LEFS="$(SLICE_CHECK_LEFS)" $(FLOORPLAN_CHECK) \
+	  > $(CI_OUT)/floorplan_slice.log 2>&1 || { grep -v '^\[' $(CI_OUT)/floorplan_slice.log; exit 1; }
+	@grep -v '^\[' $(CI_OUT)/floorplan_slice.log
+	LEVEL=top DEF=$(TOP_BUILD)/place.def LEFS="$(TOP_CHECK_LEFS)" $(FLOORPLAN_CHECK) \
+	  > $(CI_OUT)/floorplan_top.log 2>&1 || { grep -v '^\[' $(CI_OUT)/floorplan_top.log; exit 1; }
+	@grep -v '^\[' $(CI_OUT)/floorplan_top.log
+
+# the floorplan check must fail on a layout with a turned macro or slice
+ci-floorplan-faults: slice-place top-place
+	@mkdir -p $(CI_OUT)/faults
+	sed -E 's/(u_level0\.u_memory\.u_macro fakeram_256x64 \+ FIXED \( [0-9]+ [0-9]+ \)) FN/\1 N/' \
+	  $(SLICE_BUILD)/results/3_place.def > $(CI_OUT)/faults/slice.def
+	! LEVEL=slice DEF=$(CI_OUT)/faults/slice.def LEFS="$(SLICE_CHECK_LEFS)" $(FLOORPLAN_CHECK) > $(CI_OUT)/faults/slice.log 2>&1
+	grep '^FAIL macros stand in 5 columns' $(CI_OUT)/faults/slice.log
+	sed -E 's/(u_slice4 merino_slice \+ FIXED \( [0-9]+ [0-9]+ \)) FS/\1 N/' \
+	  $(TOP_BUILD)/place.def > $(CI_OUT)/faults/top.def
+	! LEVEL=top DEF=$(CI_OUT)/faults/top.def LEFS="$(TOP_CHECK_LEFS)" $(FLOORPLAN_CHECK) > $(CI_OUT)/faults/top.log 2>&1
+	grep '^FAIL u_slice4 is R0, MX planned' $(CI_OUT)/faults/top.log
