@@ -19,3 +19,6 @@ EQCHECK_RUN = $(EQCHECK) --config
 # would guess, and the hook names the checks by which it ends.
 PNR_CHECK_RUN = $(PNR) --no-guess -no_init -no_splash -threads $(THREADS) -exit
 PNR_CHECK_HOOK = tools/ci_checks.tcl
+
+# equivalence
+include tools/equivalence.mk
