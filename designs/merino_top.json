@@ -58,7 +58,8 @@
       "+test=reset_traffic",
       "+test=reset_rewrite",
       "+test=workload",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=random +seed=2"
     ]
   },
   "macros": [

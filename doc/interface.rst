@@ -64,7 +64,10 @@ bits    field      meaning
 
 Every response is presented exactly 22 edges after the edge that accepted its
 request, and responses on a pipeline are therefore in request order. There is no
-back pressure on the response port.
+back pressure on the response port. While ``rsp_valid[p]`` is low, ``rsp_data``
+of pipeline p holds the last response presented. At the edge at which a reset
+takes effect it may load a discarded response, and its value is unspecified
+until the first response after power-up.
 
 Flow control
 ------------
@@ -215,8 +218,11 @@ memories and the propagation map, and chunk 3 for the result memory. The word
 written is the staging word with that beat's chunk merged in, so every chunk of a
 word must be sent before its last chunk. Chunks may come in any order before the
 last one. Address bits above the table's depth are ignored. A beat with a
-reserved command or with target 11 to 15 is dropped and has no effect. The
-staging word is not cleared by a write or by reset.
+reserved command, or a write chunk with target 11 to 15, is dropped and has no
+effect. A commit ignores the target, chunk and data fields and address bit 47.
+The staging word is not cleared by a write or by reset, but a word whose last
+chunk was not accepted before a reset is never written, so software sends every
+chunk of that word again.
 
 A commit sets the epoch of table t to e and makes table t live. Lookups then use
 root {t, e}. Software writes the nodes of the epoch that lookups do not use, and
@@ -269,9 +275,9 @@ request accepted before reset is accepted at edge t+3.
 Every response presented after an edge up to t+3 is delivered. Requests whose
 response would be presented after edge t+4 or later, which are those accepted at
 edges t-18 to t+3, are discarded without a response, as is a half-gathered word
-and every item that has not been written. A word whose payload had not reached
-its table by edge t+4 is not written, and one whose payload had may be. The
-tables keep their contents otherwise. ``rsp_valid`` is low from edge t+4 until
+and every item that has not been written. A word is written to every slice when
+its payload lands (edge S+R+2) at edge t+4 or earlier, and never when it would
+land later. The tables keep their contents otherwise. ``rsp_valid`` is low from edge t+4 until
 responses to new requests come out.
 
 After reset every table is not live, so every lookup misses until its table is
