@@ -10,6 +10,8 @@ SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN = THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT)
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit
+# the GDS merge runs in a Python that has the KLayout module
+GDS_RUN = $(or $(PYTHON_EXE),python3)
 SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 # equivalence takes its thread count from the job file's threads key
 EQCHECK_RUN = $(EQCHECK) --config
