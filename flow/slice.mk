@@ -69,17 +69,20 @@ SLICE_LAYOUT_ENV = DESIGN_NAME=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) \
   SYNTH_NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_FUNC_SDC) RESULTS_DIR=$(SLICE_RESULTS) \
   REPORTS_DIR=$(SLICE_REPORTS)
 
-# stage_stamp: stamp, inputs
+# stages from the clock tree on time both corners, so that hold is repaired at the fast one
+SLICE_CORNER_ENV = $(SLICE_LAYOUT_ENV) FAST_LIB_FILES="$(call slice_libs,FF)"
+
+# stage_stamp: stamp, inputs, environment if not the placement's
 define slice_stage_stamp
 	@mkdir -p $(@D)
-	@echo '$(SLICE_LAYOUT_ENV) $(PNR_RUN)' > $(1).settings
+	@echo '$(or $(3),$(SLICE_LAYOUT_ENV)) $(PNR_RUN)' > $(1).settings
 	$(call content_stamp,$(1),$(1).settings $(2))
 endef
 
-# stage_run: script, log name
+# stage_run: script, log name, environment if not the placement's
 define slice_stage_run
 	@mkdir -p $(SLICE_RESULTS) $(SLICE_REPORTS) $(SLICE_LOGS)
-	$(SLICE_LAYOUT_ENV) $(PNR_RUN) $(1) > $(SLICE_LOGS)/$(2).log 2>&1 \
+	$(or $(3),$(SLICE_LAYOUT_ENV)) $(PNR_RUN) $(1) > $(SLICE_LOGS)/$(2).log 2>&1 \
 	  || { tail -n 40 $(SLICE_LOGS)/$(2).log; exit 1; }
 endef
 
@@ -98,33 +101,80 @@ $(SLICE_FLOORPLAN): $(SLICE_STAMPS)/floorplan
 SLICE_PLACED = $(SLICE_RESULTS)/3_place.odb
 
 $(SLICE_STAMPS)/place: FORCE | $(SLICE_FLOORPLAN)
-	$(call slice_stage_stamp,$@,$(SLICE_FLOORPLAN) $(addprefix $(SLICE_SCRIPTS)/,place.tcl global_place.tcl) $(SLICE_FUNC_SDC))
+	$(call slice_stage_stamp,$@,$(SLICE_FLOORPLAN) $(addprefix $(SLICE_SCRIPTS)/,place.tcl global_place.tcl scan_stitch.tcl) $(SLICE_FUNC_SDC))
 
 $(SLICE_PLACED): $(SLICE_STAMPS)/place
 	$(call slice_stage_run,$(SLICE_SCRIPTS)/place.tcl,3_place)
 	@cat $(SLICE_REPORTS)/3_place.txt
 
-# views for the top level, one session for each corner
+# clock tree
+SLICE_CTS = $(SLICE_RESULTS)/4_cts.odb
+
+$(SLICE_STAMPS)/cts: FORCE | $(SLICE_PLACED)
+	$(call slice_stage_stamp,$@,$(SLICE_PLACED) $(addprefix $(SLICE_SCRIPTS)/,cts.tcl summary.tcl) $(SLICE_FUNC_SDC),$(SLICE_CORNER_ENV))
+
+$(SLICE_CTS): $(SLICE_STAMPS)/cts
+	$(call slice_stage_run,$(SLICE_SCRIPTS)/cts.tcl,4_cts,$(SLICE_CORNER_ENV))
+	@cat $(SLICE_REPORTS)/4_cts.txt
+
+# routing
+SLICE_ROUTED = $(SLICE_RESULTS)/5_route.odb
+
+$(SLICE_STAMPS)/route: FORCE | $(SLICE_CTS)
+	$(call slice_stage_stamp,$@,$(SLICE_CTS) $(addprefix $(SLICE_SCRIPTS)/,route.tcl summary.tcl) $(SLICE_FUNC_SDC),$(SLICE_CORNER_ENV))
+
+$(SLICE_ROUTED): $(SLICE_STAMPS)/route
+	$(call slice_stage_run,$(SLICE_SCRIPTS)/route.tcl,5_route,$(SLICE_CORNER_ENV))
+	@cat $(SLICE_REPORTS)/5_route.txt
+
+# fill, final layout and netlist
+SLICE_FINAL = $(SLICE_BUILD)/final
+SLICE_FINAL_DEF = $(SLICE_FINAL)/$(SLICE).def
+SLICE_FINAL_GDS = $(SLICE_FINAL)/$(SLICE).gds
+SLICE_FINAL_ENV = $(SLICE_CORNER_ENV) FINAL_DIR=$(SLICE_FINAL)
+
+$(SLICE_STAMPS)/final: FORCE | $(SLICE_ROUTED)
+	$(call slice_stage_stamp,$@,$(SLICE_ROUTED) $(addprefix $(SLICE_SCRIPTS)/,final.tcl summary.tcl) $(SLICE_FUNC_SDC),$(SLICE_FINAL_ENV))
+
+$(SLICE_FINAL_DEF): $(SLICE_STAMPS)/final
+	$(call slice_stage_run,$(SLICE_SCRIPTS)/final.tcl,6_final,$(SLICE_FINAL_ENV))
+	@cat $(SLICE_REPORTS)/6_final.txt
+
+# the srams come without a layout, so they stay empty cells in the GDS
+SLICE_CELL_GDS = $(foreach vt,$(SLICE_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_FINAL_GDS): $(SLICE_FINAL_DEF) $(SLICE_SCRIPTS)/merge_gds.py
+	$(GDS_RUN) $(SLICE_SCRIPTS)/merge_gds.py --def $(SLICE_FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(SLICE_TECH_LEF) $(foreach gds,$(SLICE_CELL_GDS),--gds $(gds)) --allow-empty 'fakeram.*' \
+	  --out $@ > $(SLICE_LOGS)/6_gds.log 2>&1 || { tail -n 20 $(SLICE_LOGS)/6_gds.log; exit 1; }
+	@tail -n 1 $(SLICE_LOGS)/6_gds.log
+
+# views for the top level, from the final layout, one session for each corner
 SLICE_CORNERS = SS TT FF
 SLICE_ABSTRACT_SDC = $(SLICE_ABSTRACT)/$(SLICE).sdc
-SLICE_ABSTRACT_FILES = $(SLICE_ABSTRACT)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT)/$(SLICE)_$(corner).lib)
+SLICE_ABSTRACT_FILES = $(SLICE_ABSTRACT)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT)/$(SLICE)_$(corner).lib) \
+  $(SLICE_ABSTRACT)/$(SLICE).v $(SLICE_ABSTRACT)/$(SLICE).spef
 
 # the top's own driver stands at each input, so the views are timed without the slice's
 $(SLICE_ABSTRACT_SDC): $(SLICE_FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(SLICE_STAMPS)/abstract: FORCE | $(SLICE_PLACED) $(SLICE_ABSTRACT_SDC)
-	$(call slice_stage_stamp,$@,$(SLICE_PLACED) $(SLICE_ABSTRACT_SDC) $(addprefix $(SLICE_SCRIPTS)/,abstract_lef.tcl abstract_lib.tcl))
+$(SLICE_STAMPS)/abstract: FORCE | $(SLICE_FINAL_DEF) $(SLICE_ABSTRACT_SDC)
+	$(call slice_stage_stamp,$@,$(SLICE_RESULTS)/6_final.odb $(SLICE_FINAL)/$(SLICE).spef $(SLICE_ABSTRACT_SDC) \
+	  $(addprefix $(SLICE_SCRIPTS)/,abstract_lef.tcl abstract_lib.tcl))
 
 $(SLICE_ABSTRACT)/$(SLICE).lef: $(SLICE_STAMPS)/abstract
 	$(SLICE_LAYOUT_ENV) ABSTRACT_DIR=$(SLICE_ABSTRACT) $(PNR_RUN) $(SLICE_SCRIPTS)/abstract_lef.tcl \
-	  > $(SLICE_LOGS)/4_abstract_lef.log 2>&1 || { tail -n 40 $(SLICE_LOGS)/4_abstract_lef.log; exit 1; }
+	  > $(SLICE_LOGS)/7_abstract_lef.log 2>&1 || { tail -n 40 $(SLICE_LOGS)/7_abstract_lef.log; exit 1; }
 
 $(SLICE_ABSTRACT)/$(SLICE)_%.lib: $(SLICE_STAMPS)/abstract
-	$(SLICE_LAYOUT_ENV) LIB_FILES="$(call slice_libs,$*)" SDC_FILE=$(SLICE_ABSTRACT_SDC) \
+	$(SLICE_LAYOUT_ENV) LIB_FILES="$(call slice_libs,$*)" SDC_FILE=$(SLICE_ABSTRACT_SDC) FINAL_DIR=$(SLICE_FINAL) \
 	  ABSTRACT_DIR=$(SLICE_ABSTRACT) ABSTRACT_CORNER=$* $(PNR_RUN) $(SLICE_SCRIPTS)/abstract_lib.tcl \
-	  > $(SLICE_LOGS)/4_abstract_$*.log 2>&1 || { tail -n 40 $(SLICE_LOGS)/4_abstract_$*.log; exit 1; }
+	  > $(SLICE_LOGS)/7_abstract_$*.log 2>&1 || { tail -n 40 $(SLICE_LOGS)/7_abstract_$*.log; exit 1; }
+
+$(SLICE_ABSTRACT)/$(SLICE).v $(SLICE_ABSTRACT)/$(SLICE).spef: $(SLICE_ABSTRACT)/%: $(SLICE_STAMPS)/abstract
+	cp $(SLICE_FINAL)/$* $@
 
 # picture of the placed slice
 SLICE_PICTURE = $(SLICE_REPORTS)/3_place.png
@@ -137,11 +187,16 @@ $(SLICE_PICTURE): $(SLICE_PLACED)
 SLICE_CI_ENV = $(SLICE_LAYOUT_ENV) RESULTS_DIR=$(SLICE_CI) REPORTS_DIR=$(SLICE_CI) \
   PNR_CHECK_HOOK=$(PNR_CHECK_HOOK)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-picture slice-ci-place
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views \
+  slice-abstract slice-picture slice-ci-place
 slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_FLOORPLAN)
 slice-place: $(SLICE_PLACED)
-slice-abstract: $(SLICE_ABSTRACT_FILES)
+slice-cts: $(SLICE_CTS)
+slice-route: $(SLICE_ROUTED)
+slice-final: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS)
+slice-views: $(SLICE_ABSTRACT_FILES) $(SLICE_ABSTRACT_SDC)
+slice-abstract: slice-views
 slice-picture: $(SLICE_PICTURE)
 
 slice-ci-place: $(SLICE_FLOORPLAN)

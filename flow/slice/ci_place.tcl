@@ -45,6 +45,7 @@ check_power_grid -net VSS
 if {![check_setup -verbose]} { error "the constraints leave paths or ports untimed" }
 
 source [file join [file dirname [info script]] global_place.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 detailed_placement
 check_placement -verbose
@@ -54,3 +55,10 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 write_db $::env(RESULTS_DIR)/3_place.odb
+
+# netlist for the equivalence check, without the physical cells
+set physical_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { lappend physical_cells [[$inst getMaster] getName] }
+}
+write_verilog -remove_cells [lsort -unique $physical_cells] $::env(RESULTS_DIR)/3_place.v

@@ -52,11 +52,15 @@ set utilization 0.53
 set corridor 19.4
 set row_height 0.270
 set site_width 0.054
+# Stacked macros stand two M4 tracks apart. A pin 48 nm from a macro's edge is
+# otherwise too close to the wide obstruction of the macro that abuts it.
+set track 0.048
+set stack_gap [expr {2 * $track}]
 set tallest 0.0
 foreach {orientation patterns} $columns {
-  set height 0.0
+  set height [expr {-$stack_gap}]
   foreach pattern $patterns {
-    set height [expr {$height + [microns [[[find_macro $pattern] getMaster] getHeight]]}]
+    set height [expr {$height + [microns [[[find_macro $pattern] getMaster] getHeight]] + $stack_gap}]
   }
   set tallest [expr {max($tallest, $height)}]
 }
@@ -71,7 +75,6 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # macros
 # Each column hangs from the north edge. Macro origins stay on the M4 track pitch so
 # that the pins, all on M4 at one edge, meet the routing tracks.
-set track 0.048
 set column_width [microns [[[find_macro u_level0.*] getMaster] getWidth]]
 set channel [expr {($die_width - 4 * $column_width) / 2}]
 set column_x [list 0.0 [expr {$column_width + $channel}] [expr {2 * $column_width + $channel}] \
@@ -83,13 +86,13 @@ foreach {orientation patterns} $columns {
     set macro [find_macro $pattern]
     set width [microns [[$macro getMaster] getWidth]]
     set height [microns [[$macro getMaster] getHeight]]
-    set y [expr {floor(($top - $height) / $track) * $track}]
+    set y [expr {floor(($top - $height) / $track + 1e-6) * $track}]
     # a narrow macro stands back from its pin edge, so the room beside it joins the channel
     set x [lindex $column_x $column]
     if {$orientation eq "R0"} { set x [expr {$x + $column_width - $width}] }
     place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation -exact
     $macro setPlacementStatus FIRM
-    set top $y
+    set top [expr {$y - $stack_gap}]
   }
   incr column
 }

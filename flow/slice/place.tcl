@@ -6,6 +6,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 source [file join [file dirname [info script]] global_place.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # port buffers and electrical repair
 # scan_en is held by case analysis in both modes, so its port buffer is put in by hand

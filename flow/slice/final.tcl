@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] summary.tcl]
+
+define_corners slow fast
+foreach lib $::env(LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set final $::env(FINAL_DIR)/$::env(DESIGN_NAME)
+file mkdir $::env(FINAL_DIR)
+
+# fill
+# A gap takes fill of the implant beside it, so the decaps and fillers of all three
+# thresholds are offered.
+filler_placement {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_* FILLERxp5_*}
+global_connect
+check_placement -verbose
+
+# rule check of the filled layout
+drt::check_drc -output_file $::env(REPORTS_DIR)/6_final_drc.rpt
+set report [open $::env(REPORTS_DIR)/6_final_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+if {$markers} { error "$markers rule violations in the filled layout" }
+
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $final.def
+
+# netlist without the cells that have no logic
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} { lappend physical [$master getName] }
+}
+write_verilog -remove_cells [lsort -unique $physical] $final.v
+
+# scan chains as routed
+# Each chain is traced from its scan_in pin through buffers and inverters to the next
+# scan input, and must keep the order in which it was stitched.
+proc next_scan_pins {net} {
+  set found {}
+  set nets [list $net 0]
+  while {[llength $nets]} {
+    set nets [lassign $nets net inversions]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inversions] }
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master -> kind]} {
+        lappend nets [[$inst findITerm Y] getNet] [expr {$inversions + ($kind eq "INV")}]
+      } elseif {[[$pin getMTerm] getName] eq "SI"} {
+        lappend found [list flop [$inst getName] $inversions]
+      }
+    }
+  }
+  return $found
+}
+
+set stitched [open $::env(RESULTS_DIR)/scan_chains.txt]
+set planned {}
+foreach line [split [read $stitched] \n] {
+  if {[regexp {^chain (\d+)} $line -> chain]} continue
+  if {[regexp {^(rising|falling) (\S+)$} $line -> edge name]} { dict lappend planned $chain $name }
+}
+close $stitched
+
+set chains [open $final.scan_chains.txt w]
+dict for {chain flops} $planned {
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set order {}
+  set edges {}
+  set inversions 0
+  while 1 {
+    set next [next_scan_pins $net]
+    if {[llength $next] != 1} { error "scan chain $chain forks or ends after [llength $order] flops: $next" }
+    lassign [lindex $next 0] kind name extra
+    incr inversions $extra
+    if {$kind eq "port"} break
+    set flop [$block findInst $name]
+    lappend order [string map {\\ {}} $name]
+    lappend edges [expr {[string match SDFL* [[$flop getMaster] getName]] ? "falling" : "rising"}]
+    incr inversions
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {$name ne "scan_out\[$chain\]"} { error "scan chain $chain ends at $name" }
+  if {$order ne $flops} { error "scan chain $chain is not in its stitched order" }
+  set falling [llength [lsearch -all $edges falling]]
+  set cycles [expr {$falling ? [llength $order] - 1 : [llength $order]}]
+  puts $chains "chain $chain scan_in\[$chain\] scan_out\[$chain\] flops [llength $order] falling $falling inversions $inversions shift_cycles $cycles"
+  foreach flop $order edge $edges { puts $chains "$edge $flop" }
+}
+close $chains
+
+# parasitics, read for each corner
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $final.spef
+read_spef -corner slow $final.spef
+read_spef -corner fast $final.spef
+
+# reports
+set paths $::env(REPORTS_DIR)/6_final_paths.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pins} -digits 1 > $paths
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end -digits 1 >> $paths
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout input_pins} -digits 1 >> $paths
+report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 -format end -digits 1 >> $paths
+report_clock_latency -digits 1 >> $paths
+report_wire_length -summary >> $paths
+write_summary $::env(REPORTS_DIR)/6_final.txt
