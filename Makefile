@@ -48,3 +48,7 @@ ci-floorplan-faults: slice-place top-place
 	  $(TOP_BUILD)/place.def > $(CI_OUT)/faults/top.def
 	! LEVEL=top DEF=$(CI_OUT)/faults/top.def LEFS="$(TOP_CHECK_LEFS)" $(FLOORPLAN_CHECK) > $(CI_OUT)/faults/top.log 2>&1
 	grep '^FAIL u_slice4 is R0, MX planned' $(CI_OUT)/faults/top.log
+
+# the README's picture, from the placed slice
+doc/images/slice_placed.png: $(SLICE_PICTURE)
+	convert $< -resize 360x -colors 32 $@

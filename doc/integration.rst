@@ -60,7 +60,7 @@ Reset
 -----
 
 ``rst_n`` is asynchronous and active low, and is synchronized inside the
-block. It must stay low for at least four rising edges of ``clk``. ``req_ready``
+block. It must be sampled low at one rising edge of ``clk`` at least. ``req_ready``
 falls on all pipelines three edges after the synchronizer first samples the
 reset. Requests accepted shortly before reset are discarded without a response,
 and the exact window is given in the interface document (Merino-RLE interface,

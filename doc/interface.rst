@@ -285,8 +285,9 @@ committed. Software writes each table before its commit after reset.
 
 Let edge u be the first edge at which the first synchronizer stage samples
 ``rst_n`` high again. ``req_ready`` rises after edge u+3, and a request can be
-accepted at edge u+4, in the first cycle after reset ends. ``rst_n`` must stay
-low for at least four rising edges.
+accepted at edge u+4, in the first cycle after reset ends. A reset that the
+first stage samples low at a single edge (u = t+1) is complete: every control
+register is reset at edge t+4.
 
 Scan
 ----

@@ -1,0 +1,20 @@
+Run table
+=========
+
+Each run that decided something has a record in this folder. Slack is at SS
+(0.63 V, 100 C) with 5% OCV and the clock uncertainty, in ps, on ideal clocks
+and placement wire estimates unless the stage says otherwise. The SRAM views
+are typical only, so every slack here is an estimate.
+
+======== ============ ============ ======== ======== ======== ========== ========= ==================
+run      level        stage        WNS      TNS      hold     overflow   DRC       area (um2)
+======== ============ ============ ======== ======== ======== ========== ========= ==================
+size-1   slice        synthesis    n/a      n/a      n/a      n/a        n/a       see size record
+place-1  slice        placement    -208.0   -37984   n/a      n/a        n/a       n/a
+place-2  slice        placement    -22.5    -38.9    n/a      n/a        n/a       n/a
+place-3  slice        placement    failed   failed   n/a      n/a        n/a       n/a
+place-4  slice        placement    +21.6    0        n/a      n/a        n/a       n/a
+place-5  slice        placement    +54.1    0        n/a      n/a        n/a       1,328.6 cells
+place-6  slice        placement    +34.7    0        +9.3     0 (trial)  n/a       1,250.0 cells, 18,637 core
+top-1    top          placement    +152.8   0        n/a      0 (trial)  n/a       314.0 own cells, 183,958 die
+======== ============ ============ ======== ======== ======== ========== ========= ==================
