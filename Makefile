@@ -20,7 +20,7 @@ ci-function:
 	$(SIGNOFF) run signoff/merino_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/slice-function
 	$(SIGNOFF) run signoff/merino_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top-function
 
-ci-early: slice-place top-place
+ci-early: slice-place slice-views top-place
 	$(SIGNOFF) run signoff/merino_slice.toml --early $(SLICE_BUILD)/results/3_place.def --out $(CI_OUT)/slice-early
 	$(SIGNOFF) run signoff/merino_top.toml --early $(TOP_BUILD)/place.def --out $(CI_OUT)/top-early
 

@@ -247,23 +247,28 @@ edge. The columns are oriented so that all macro pins face a channel.
 ====== ================== =========== ================================================ ==========
 column position           orientation macros, from the outer edge                      height (um)
 ====== ================== =========== ================================================ ==========
-A      west slice edge    MY          association map, levels 1, 3 and 5               137.2
-B      inner, west        R0          levels 0, 2 and 4                                126.0
-C      inner, east        MY          result memory 0, level 6                         126.0
-D      east slice edge    R0          result memory 1, propagation map, level 7        147.6
+A      west slice edge    MY          levels 0, 2 and 4                                126.0
+B      inner, west        R0          association map, levels 1, 3 and 5               137.2
+C      inner, east        MY          propagation map, result memory 0, level 6        147.6
+D      east slice edge    R0          result memory 1, level 7                         126.0
 ====== ================== =========== ================================================ ==========
 
+Stacked macros stand two M4 tracks apart, because the SRAM pins lie 48 nm from
+the macro edge and the wide-metal spacing to the next macro's obstruction is
+72 nm.
+
 Channel 1, between columns A and B, is the request side. The walk goes down it
-from the outer edge, alternating across the channel from the association map
-in A to level 5 in A. Each level stands further from the outer edge than the
-level before it (level 0 at 0 um, level 1 at 11.2, level 2 at 42.0, level 3 at
-53.2, level 4 at 84.0, level 5 at 95.2). Each level's read data thus come out
-near the next level's address pins. A corridor along the inner edge, under all
-four columns, joins channel 1 to channel 2 and holds the edge registers of the
+from the outer edge, alternating across the channel from level 0 in A and the
+association map in B to level 5 in B, so each level's read data come out near
+the next level's address pins. A corridor along the inner edge, under the
+columns, joins channel 1 to channel 2 and holds the edge registers of the
 ``cfg_*`` bus. Columns B and C stand back to back, and channel 2, between C and
 D, leads the walk back to the outer edge. Levels 6 and 7 stand next to the
-corridor, the propagation map above level 7, and the result memories at the
-outer end, beside the selection logic and the response registers.
+corridor and the result memories and the propagation map at the outer end,
+beside the selection logic and the response registers. During global
+placement each channel's modules are held to their own side of the columns,
+and the level 5 registers that level 6 reads are held in the corridor, because
+the only way across the inner columns is the corridor.
 
 The hop from level 5 to level 6 through the corridor, and the hop from level 7
 to the address pins of the result memories, carry the longest wires of the
@@ -279,18 +284,16 @@ outer edge, over channel 2       ``rsp_valid``, ``rsp_data``                   2
 inner edge, at the corridor      ``cfg_*``, ``clk``, ``rst_n``, scan ports     150
 ================================ ============================================= =====
 
-The outline is derived from the macro sizes. The four columns are
-4 x 16.72 = 66.88 um wide, and the two channels take about 35 um each, which
-gives a width of about 137 um. The tallest column, D, is 84 + 21.6 + 42 =
-147.6 um. Below it 19.4 um remain for the corridor and the halos, which gives a
-height of 167 um. Under the shorter inner columns the corridor is 41 um deep.
-
-The macros cover 8 x 16.72 x 42.0 + 2 x 16.72 x 84.0 + 16.72 x 21.6 + 5.51 x
-11.2 = 8,850 um2 of the 22,879 um2 outline. With about 3,300 um2 of standard
-cells for the planned 20,000 cells, the utilization is (8,850 + 3,300) / 22,879
-= 53%, the specification's starting utilization. The floorplan script sets the
-outline from the synthesized cell area with the same arrangement. The figures
-here describe the first outline.
+The outline is derived from the synthesized cell area. The height is the
+tallest column, C, of 21.6 + 84 + 42 = 147.6 um plus the gaps between its
+macros, over a corridor of 19.5 um. The core area is the synthesized cell
+area and the macro area over the starting utilization of 53%, and the width
+follows from it. The macros cover 8 x 16.72 x 42.0 + 2 x 16.72 x 84.0 +
+16.72 x 21.6 + 5.51 x 11.2 = 8,850 um2. The plan's estimate of 3,300 um2 of
+cells gave a first outline of about 137 x 167 um. The synthesized slice has
+1,027.5 um2 of cells, so the core is (8,850 + 1,027.5) / 0.53 = 18,636 um2 and
+the outline is 111.3 x 167.4 um, with two channels of about 22 um (runs
+place-6 and the routed slice, see the run records).
 
 Top floorplan
 ~~~~~~~~~~~~~
