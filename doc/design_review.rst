@@ -27,8 +27,8 @@ runs of the project's scripts and flow, recorded in the run records.
      - The four 2-bit ranks are held in the level 0 root, indexed by
        {table, epoch}. The order belongs to the table and changes with its
        commit.
-     - ``+test=commit`` (origin order rewrite with two attachments on one
-       table), ``+test=select``
+     - ``+test=order`` (origin order rewritten and committed while attachments
+       3 and 9 share table 5), ``+test=select``
    * - 2
      - Reset cleared the epoch bits and kept the memories. A table rewritten in
        its old epoch before reset, or a reset between a commit and the landing
@@ -38,15 +38,17 @@ runs of the project's scripts and flow, recorded in the run records.
      - Each slice has a live bit for each table, cleared by reset and set by
        a commit. A table that is not live answers miss, and software rewrites
        each table before committing it after reset.
-     - ``+test=reset`` (reset in mid-rewrite, lookup in the first cycle after
-       reset, then rewrite, commit and lookup)
+     - ``+test=reset_rewrite`` (reset in mid-rewrite, lookup in the first cycle
+       after reset, then rewrite, commit and lookup), and the opening misses of
+       every run
    * - 3
      - ``req_ready`` was loaded with 1 on the edge before reset took effect.
        A request or a configuration beat then completed its handshake at the
        edge at which the logic behind the port was reset, and was lost.
      - high
      - ``req_ready`` falls one edge before the logic behind it enters reset.
-     - ``+test=reset`` (reset with requests offered on all eight pipelines)
+     - ``+test=reset_traffic`` (resets with requests offered on all eight
+       pipelines, ``req_ready`` checked in every cycle)
    * - 4
      - A commit took a bubble. A rewrite of k words cost each pipeline k+1
        lookups where k are allowed, and the throughput figure counted the
@@ -55,7 +57,7 @@ runs of the project's scripts and flow, recorded in the run records.
      - A commit writes registers only and takes no bubble. The throughput
        figure counts memory words only.
      - ``+test=workload`` (``lookup_slots_pct`` with commits in the traffic),
-       ``+test=commit``
+       ``+test=tables``
    * - 5
      - The epoch registers sat behind a clock gate enabled by a commit, which
        is low in reset, so the synchronous reset never reached them. The RTL
@@ -63,7 +65,8 @@ runs of the project's scripts and flow, recorded in the run records.
        lookups.
      - medium
      - A clock gate in front of reset registers has the reset in its enable.
-     - four-state reset simulation, ``+test=reset`` on the netlist
+     - four-state reset simulation, and sign-off's gate-level runs from all
+       ones and from random starts
    * - 6
      - Hold at the SRAM inputs was missing from the cell budget. Buffered for
        about 63 ps each, the 853 write-data pins of a slice take 3,400 to
@@ -82,8 +85,8 @@ runs of the project's scripts and flow, recorded in the run records.
        logic behind a port is in reset, and no ASAP7 scan flop has an
        asynchronous clear. The interface document states the latency and the
        requests that get no response.
-     - ``+test=reset`` (reset in mid-traffic, scoreboard discarding the
-       stated window)
+     - ``+test=reset_traffic`` (reset in mid-traffic, scoreboard discarding
+       exactly the stated window)
    * - 8
      - The write scheduler could not refuse a beat. With eight beats waiting,
        a repeated stream of three propagation words, node words of levels 7,
@@ -100,7 +103,8 @@ runs of the project's scripts and flow, recorded in the run records.
        edges always, never wait, and pipeline 0 then loses only its bubbles.
        A concurrent assertion in the RTL checks that the queue never
        overflows.
-     - ``+test=burst`` (long-delay words followed by short ones, the guard)
+     - ``+test=burst`` (the stream of this case repeated, with the guard and
+       every word checked at every table)
 
 Lesser points taken into the design:
 
@@ -115,7 +119,7 @@ Lesser points taken into the design:
 * The level 7 popcount and the epoch multiplexer are in the timing budget
   (Merino-RLE specification, Timing budget).
 * The window in which a pipeline 0 lookup overtakes a configuration word is
-  stated (Merino-RLE interface, Ordering), and ``+test=writes`` checks it.
+  stated (Merino-RLE interface, Ordering), and ``+test=tables`` checks it.
 * The falling-edge scan flops stand at the head of their chains (Merino-RLE
   specification, Test).
 * Slice timing views are written one corner a session without
