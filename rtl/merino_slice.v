@@ -19,12 +19,14 @@ module merino_slice #(
 );
   localparam PAYLOAD_WIDTH = 23;
 
-  // ready falls one edge before the logic enters reset, so no transfer completes on the reset edge
+  // ready falls one edge before the logic enters reset, so no transfer completes on the reset edge.
+  // A bubble sampled while the slice is in reset belongs to a word that reset discards, so it
+  // must not hold ready low in the first cycle after a single-edge reset.
   reg ready;
   reg reset_n;
 
   always @(posedge clk) begin
-    ready <= rst_n & ~cfg_bubble;
+    ready <= rst_n & ~(cfg_bubble & reset_n);
     reset_n <= rst_n;
   end
 
