@@ -6,6 +6,7 @@ include flow/common.mk
 include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
+include checks/checks.mk
 
 .PHONY: all place ci ci-function ci-early ci-floorplan ci-floorplan-faults
 all: place
