@@ -101,8 +101,9 @@ runs of the project's scripts and flow, recorded in the run records.
        that holds ``req_ready[0]`` low while an item waits lose no accepted
        beat. Items whose last beats are at least R+1 edges apart, and 20
        edges always, never wait, and pipeline 0 then loses only its bubbles.
-       A concurrent assertion in the RTL checks that the queue never
-       overflows.
+       An overflow would lose or corrupt a word, which the testbench's
+       word-by-word scoreboard and its cycle-by-cycle ``req_ready`` check
+       would show.
      - ``+test=burst`` (the stream of this case repeated, with the guard and
        every word checked at every table)
 

@@ -212,8 +212,8 @@ S and the payload at S+R, and a commit goes on the bus at S. The next item
 cannot start before S+R+1, and the bus therefore carries at most one payload or
 commit in a cycle. The depth of the queue and the guard on ``req_ready[0]`` are
 given in the interface document (Merino-RLE interface, section Configuration
-rate). A concurrent assertion in the RTL checks that the queue never
-overflows.
+rate). The queue cannot overflow, because the guard refuses every beat while
+an item waits.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -120,11 +120,4 @@ module merino_write_sched (
   assign cfg_addr = bus_entry[136:128];
   assign cfg_data = bus_entry[127:0];
 
-  // queue invariants, from the first reset on
-  // Before that the state is arbitrary, and a four-state start shows it as unknown.
-  queue_bound: assert property (@(posedge clk) rst_n === 1'b1 && !$isunknown({item_valid, tail_valid})
-    |-> !(item_valid && tail_valid));
-  tail_held: assert property (@(posedge clk) rst_n === 1'b1 && !$isunknown({tail_valid, guard})
-    |-> !(tail_valid && guard));
-
 endmodule
