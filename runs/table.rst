@@ -1,7 +1,8 @@
 Run table
 =========
 
-Each run that decided something has a record in this folder. Slack is at SS
+Each run that decided something has a record in this folder. Route and
+sign-off rows are on extracted parasitics, with hold at FF. Slack is at SS
 (0.63 V, 100 C) with 5% OCV and the clock uncertainty, in ps, on ideal clocks
 and placement wire estimates unless the stage says otherwise. The SRAM views
 are typical only, so every slack here is an estimate.
@@ -16,5 +17,9 @@ place-3  slice        placement    failed   failed   n/a      n/a        n/a    
 place-4  slice        placement    +21.6    0        n/a      n/a        n/a       n/a
 place-5  slice        placement    +54.1    0        n/a      n/a        n/a       1,328.6 cells
 place-6  slice        placement    +34.7    0        +9.3     0 (trial)  n/a       1,250.0 cells, 18,637 core
+route-A  slice        route        +117.3   0        +8.2     0          8         1,434.0 cells
+route-B  slice        route        +88.0    0        +6.4     0          0         1,442.7 cells
+route-C  slice        final        +88.4    0        +7.3     0          0         1,406.7 cells
+so-s1    slice        sign-off     +88.9    0        +7.2     0          75,315    18,640 core
 top-1    top          placement    +152.8   0        n/a      0 (trial)  n/a       314.0 own cells, 183,958 die
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
