@@ -6,12 +6,13 @@ set_voltage_domain -power VDD -ground VSS
 
 # cell rows and straps
 # The M5 straps are the slice's supply pins, where the top joins them from M6. At a
-# pitch of 5.4 um every sram, the 5.5 um association map too, lies under at least one
-# pair, which also takes up the srams' M4 stripes.
+# pitch of 2.7 um every sram, the 5.5 um association map too, lies under at least two
+# pairs, which also take up the srams' M4 stripes. At 5.4 um the association map had
+# one pair and the static drop at its pins reached the slice's 1.0% share.
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
