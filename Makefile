@@ -8,14 +8,17 @@ include flow/slice.mk
 include flow/top.mk
 include checks/checks.mk
 
-.PHONY: all place ci ci-function ci-early ci-floorplan ci-floorplan-faults
+.PHONY: all place ci ci-function ci-early ci-floorplan ci-floorplan-faults ci-checks
 all: place
 place: slice-place top-place
 
 # integration checks
 CI_OUT = $(BUILD)/ci
 
-ci: ci-function slice-ci-place slice-equivalence ci-early ci-floorplan ci-floorplan-faults
+ci: ci-function slice-ci-place slice-equivalence ci-early ci-floorplan ci-floorplan-faults ci-checks
+
+ci-checks: slice-final top-place
+	$(MAKE) check-reset-x check-vt check-scan-slice check-faults
 
 ci-function:
 	$(SIGNOFF) run signoff/merino_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/slice-function
@@ -53,3 +56,16 @@ ci-floorplan-faults: slice-place top-place
 # the README's picture, from the placed slice
 doc/images/slice_placed.png: $(SLICE_PICTURE)
 	convert $< -resize 360x -colors 32 $@
+
+# sign-off of both levels from a clean checkout
+.PHONY: signoff signoff-slice signoff-top own-checks
+signoff: signoff-slice signoff-top own-checks
+
+signoff-slice: slice-final slice-views
+	$(SIGNOFF) run signoff/merino_slice.toml -j $(THREADS)
+
+signoff-top: signoff-slice top-final
+	$(SIGNOFF) run signoff/merino_top.toml -j $(THREADS)
+
+own-checks: slice-final top-final
+	$(MAKE) check-scan-slice check-scan-top check-reset-x check-vt top-flat-timing
