@@ -24,3 +24,10 @@ PNR_CHECK_HOOK = tools/ci_checks.tcl
 
 # equivalence
 include tools/equivalence.mk
+
+# router options of its own
+# The tree builder spends skew on timing unless bounded, which clocked the top's
+# registers 140 ps after the slices' insides. The abstract writer merges the
+# obstruction over the pins unless it keeps the detail of the layout.
+PNR_CTS_ARGS = -max_skew 30
+PNR_ABSTRACT_ARGS = -bloat_factor 0 -edge_detail 1.0
