@@ -57,6 +57,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
 }
 
+# scan flops
+# They are swapped before the configuration group is made, since the swap
+# makes each flop anew under its own name.
+source $::env(SCAN_SWAP)
+
 # monitor keep-out
 # The monitor owns this corner, so no row, cell, wire or grid shape may enter it.
 set keepout 30.0
@@ -145,7 +150,7 @@ puts $summary [format "slice %.3f x %.3f um" $slice_width $slice_height]
 puts $summary [format "channels %.3f um between columns, spine %.3f um" [expr {$column_step - $slice_width}] $spine]
 puts $summary [format "strips west %.3f um, north %.3f um, south %.3f um, east margin %.3f um" $column_x $north_strip $south_y $east]
 puts $summary [format "keep-out %.1f x %.1f um at the southwest corner" $keepout $keepout]
-puts $summary "configuration group [llength [$group getInsts]] instances"
+puts $summary "configuration group [llength [$group getInsts]] instances, $swapped scan flops"
 close $summary
 
 write_db $::env(OUT)

@@ -13,12 +13,16 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_enab
 # global placement
 global_placement -timing_driven -density 0.6
 
+# scan chains by location
+source $::env(FLOW_TOP)/scan_stitch.tcl
+
 # repair
 # Setup is repaired to 70 ps beyond the clock, which the 1,000 ps revision
 # takes 41 ps of, and the top's tree up to 30 ps of as skew between the
-# configuration registers and the slice clock pins.
+# configuration registers and the slice clock pins. The nets of scan_en are
+# under case analysis, so their buffer tree needs -case_ports.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin 70
 detailed_placement
 check_placement
