@@ -1,8 +1,9 @@
-set period 1040
+# the base revision runs at 1,040 ps, and the ECO revision sets CLOCK_PERIOD
+set period [expr {[info exists ::env(CLOCK_PERIOD)] ? $::env(CLOCK_PERIOD) : 1040}]
 
 # clock
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 31.2 [get_clocks clk]
+set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # mission mode holds scan shift off, as the interface requires

@@ -1,7 +1,8 @@
-set period 1040
+# the base revision runs at 1,040 ps, and the ECO revision sets CLOCK_PERIOD
+set period [expr {[info exists ::env(CLOCK_PERIOD)] ? $::env(CLOCK_PERIOD) : 1040}]
 
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 31.2 [get_clocks clk]
+set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # scan_en is held low in mission mode, so the scan multiplexers pass functional data only
@@ -38,7 +39,7 @@ set_output_delay {*}$outside -min 0 $response_outputs
 # mission period from the port, which keeps the synchronizer latency that the
 # interface states.
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_max_delay 1040 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan ports
