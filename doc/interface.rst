@@ -79,8 +79,8 @@ Flow control
 * on pipeline 0 only, cycles in which a configuration item waits (see
   `Configuration rate`_).
 
-A request may be held or withdrawn while ``req_ready[p]`` is low. Commits take
-no bubble.
+A request may be held, replaced by another or withdrawn while ``req_ready[p]``
+is low. Commits take no bubble.
 
 Tables
 ------
@@ -233,7 +233,8 @@ Ordering
 ~~~~~~~~
 
 Table words and commits (items) take effect in the order of the beats that
-complete them. A lookup accepted at edge A sees a written word when A is after
+complete them. An item is fixed by the beats accepted up to the one that
+completes it, and nothing that pipeline 0 carries while it waits changes it. A lookup accepted at edge A sees a written word when A is after
 that word's bubble, and never otherwise, at every table and in every slice. A
 lookup sees a commit when A is at or after the commit's effective edge.
 

@@ -89,9 +89,12 @@ module merino_tb;
   class trie_builder;
     random_source prng;
     trie_node_t nodes [$];
+    int node_place [bit [35:0]];
     bit [127:0] node_entry [int];
     int node_cursor [8];
     int result_cursor;
+    int numbered_start;
+    int numbered_size;
     word_t built [$];
 
     bit [31:0] path_destination;
@@ -108,6 +111,8 @@ module merino_tb;
     function new(random_source source);
       prng = source;
       path_lengths = '{0, 1, 5, 9, 13, 17, 21, 25, 29, 32};
+      numbered_start = 0;
+      numbered_size = 0;
     endfunction
 
     // result records
@@ -200,9 +205,8 @@ module merino_tb;
     endfunction
 
     function int find_node(int level, bit [31:0] path);
-      foreach (nodes[i])
-        if (nodes[i].level == level && nodes[i].path == path)
-          return i;
+      if (node_place.exists({4'(level), path}))
+        return node_place[{4'(level), path}];
       return -1;
     endfunction
 
@@ -220,6 +224,7 @@ module merino_tb;
       node.child_base = prng.below(256);
       node.result_base = prng.below(512);
       nodes.push_back(node);
+      node_place[{4'(level), path}] = nodes.size() - 1;
       return nodes.size() - 1;
     endfunction
 
@@ -250,6 +255,7 @@ module merino_tb;
     function void build(route_list_t routes, int route_table, bit epoch, bit [7:0] order);
       int root;
       nodes.delete();
+      node_place.delete();
       node_entry.delete();
       built.delete();
       root = ensure_node(0, 32'd0);
@@ -300,6 +306,10 @@ module merino_tb;
         int count;
         if (nodes[i].internal == 0)
           continue;
+        if (numbered_size > 0) begin
+          nodes[i].result_base = numbered_start + prng.below(numbered_size + 1 - popcount({1'b0, nodes[i].internal}));
+          continue;
+        end
         nodes[i].result_base = result_cursor;
         count = 0;
         for (int q = 0; q < 31; q++) begin
@@ -362,6 +372,30 @@ module merino_tb;
 
     function bit [7:0] random_order();
       return 8'(prng.next());
+    endfunction
+
+    // the prefixes of each node along one address, those up to a cut length
+    // at one density and the longer ones at another, and sibling children, so
+    // that every length wins at every level with many set bits below it
+    function route_list_t dense_routes(bit [31:0] destination, int first_cut, int high, int low, int siblings);
+      route_list_t routes;
+      for (int k = 0; k < 8; k++) begin
+        bit [31:0] base;
+        int top;
+        int cut;
+        base = destination & prefix_mask(4 * k);
+        top = k < 7 ? 3 : 4;
+        cut = (first_cut + k) % (top + 1);
+        for (int l = 0; l <= top; l++)
+          for (int v = 0; v < (1 << l); v++)
+            if (prng.chance(l <= cut ? high : low))
+              routes.push_back(route(l == 0 ? base : base | (32'(v) << (32 - 4 * k - l)), 4 * k + l, '0));
+        if (k < 7)
+          for (int s = 0; s < 16; s++)
+            if (s != destination[28 - 4 * k +: 4] && prng.chance(siblings))
+              routes.push_back(route(base | (32'(s) << (28 - 4 * k)), 4 * k + 4, '0));
+      end
+      return routes;
     endfunction
 
     // one prefix per level along one address, with a second copy of each
@@ -653,6 +687,7 @@ module merino_tb;
 
   int offer_pct [PIPELINES];
   int hold_pct;
+  int withdraw_pct;
   int illegal_pct;
   bit pair_sources;
   bit [5:0] pair_source [2];
@@ -756,6 +791,15 @@ module merino_tb;
     for (int p = 0; p < PIPELINES; p++) begin
       bit pending;
       pending = offer_valid[p] && !accepted_last[p];
+
+      // an offer that the port refuses may be withdrawn, and junk goes on the lane
+      if (pending && !ready_expected[p] && chance(withdraw_pct)) begin
+        offer_valid[p] = 0;
+        offer_word[p] = 56'(random64());
+        if (p == 0)
+          offer_beat = 0;
+        continue;
+      end
 
       // a beat may displace a lookup that is waiting on pipeline 0
       if (p == 0) begin
@@ -970,7 +1014,7 @@ module merino_tb;
   endtask
 
   // rst_n falls in the next cycle (edge t), u is t + low_edges, and the task
-  // returns at edge u, after the reset has acted
+  // returns at edge u or t + 4, whichever is later, after the reset has acted
   task automatic reset_pulse(int low_edges);
     rst_target = 1'b0;
     rst_phase = random_phase();
@@ -978,7 +1022,7 @@ module merino_tb;
     writer.beats.delete();
     rst_target = 1'b1;
     rst_phase = random_phase();
-    run(2);
+    run(low_edges < 4 ? 6 - low_edges : 2);
   endtask
 
   task automatic write_associations(int mode);
@@ -998,13 +1042,24 @@ module merino_tb;
 
   route_list_t table_routes [int];
 
+  localparam int NUMBERED_START = 100;
+  localparam int NUMBERED_SIZE = 64;
+  localparam int DENSE_PATHS = 5;
+
+  function automatic void add_dense_probes(bit [31:0] destination, int route_table);
+    for (int k = 0; k < 8; k++)
+      lookups.add(lookups.source_of(route_table), destination, 32'hffff_ffff >> (4 * k));
+    lookups.add(lookups.source_of(route_table), destination, 32'd0);
+  endfunction
+
   task automatic test_match();
     route_list_t routes;
     bit [31:0] destination;
+    bit [31:0] dense [2][DENSE_PATHS];
 
     for (int a = 0; a < 64; a++) begin
       lookups.association_valid[a] = a < 56;
-      lookups.association_table[a] = a < 48 ? 10 + a % 4 : 100;
+      lookups.association_table[a] = a < 48 ? 10 + a % 6 : 100;
     end
     write_associations(MODE_BURST);
     settle();
@@ -1061,7 +1116,36 @@ module merino_tb;
     trie.build(routes, 13, 0, trie.random_order());
     writer.queue_built(trie, MODE_BURST);
 
-    for (int t = 10; t < 14; t++)
+    settle();
+
+    // dense tables on one region of results named by their address, so that
+    // a count that is off by any amount reads another attachment
+    for (int e = 0; e < NUMBERED_SIZE; e++)
+      writer.queue_word(TARGET_RESULT, NUMBERED_START + e, trie.static_entry(0, (NUMBERED_START + e) % 64), MODE_BURST);
+    trie.numbered_start = NUMBERED_START;
+    trie.numbered_size = NUMBERED_SIZE;
+    // table 14 fills every length up to the cut, table 15 leaves gaps
+    for (int t = 0; t < 2; t++) begin
+      routes.delete();
+      for (int path = 0; path < DENSE_PATHS; path++) begin
+        int high;
+        int low;
+        int siblings;
+        high = t == 0 ? 100 : 80;
+        low = t == 0 ? 30 * (path % 2) : 20;
+        siblings = t == 0 ? 25 : 50;
+        dense[t][path] = random32();
+        routes = {routes, trie.dense_routes(dense[t][path], path, high, low, siblings)};
+      end
+      for (int j = 1; j < 8; j++)
+        trie.node_cursor[j] = 130 + 60 * t;
+      trie.build(routes, 14 + t, t, trie.random_order());
+      writer.queue_built(trie, MODE_BURST);
+      settle();
+    end
+    trie.numbered_size = 0;
+
+    for (int t = 10; t < 16; t++)
       writer.queue_propagation(t, random64(), MODE_BURST);
     settle();
     expect_misses(30);
@@ -1070,13 +1154,27 @@ module merino_tb;
     writer.queue_commit(11, 1, MODE_PACED);
     writer.queue_commit(12, 0, MODE_PACED);
     writer.queue_commit(13, 0, MODE_PACED);
+    writer.queue_commit(14, 0, MODE_PACED);
+    writer.queue_commit(15, 1, MODE_PACED);
     lookups.probes.delete();
     for (int t = 10; t < 14; t++)
       lookups.add_routes(table_routes[t], t);
     lookups.add_random(40);
+    for (int t = 0; t < 2; t++)
+      for (int path = 0; path < DENSE_PATHS; path++)
+        add_dense_probes(dense[t][path], 14 + t);
     offer_all(100);
     run(1500);
 
+    // walks that end at every level of the dense tables
+    lookups.probes.delete();
+    for (int t = 0; t < 2; t++)
+      for (int path = 0; path < DENSE_PATHS; path++)
+        add_dense_probes(dense[t][path], 14 + t);
+    run(2000);
+
+    for (int t = 10; t < 14; t++)
+      lookups.add_routes(table_routes[t], t);
     offer_all(60);
     hold_pct = 50;
     run(300);
@@ -1388,10 +1486,95 @@ module merino_tb;
     end
   endtask
 
+  // route table sweep
+
+  localparam int SWEEP_RESULT = 400;
+
+  // entry 15 drops, the others forward to attachments of their own
+  function automatic bit [127:0] sweep_entry(int code);
+    bit [16:0] records [$];
+    if (code == 15)
+      records.push_back(trie.record(1, KIND_BLACKHOLE, below(4), 0, below(64)));
+    else
+      records.push_back(trie.record(1, KIND_STATIC, below(4), 0, 1 + 4 * code + below(4)));
+    return trie.entry_of(records);
+  endfunction
+
+  // a lone root whose answer tells its table's low bits and its epoch
+  function automatic bit [127:0] sweep_root(int route_table, bit epoch);
+    trie_node_t node;
+    node.level = 0;
+    node.path = '0;
+    node.number = 2 * route_table + epoch;
+    node.external = '0;
+    node.internal = 31'd1;
+    node.child_base = below(256);
+    node.result_base = SWEEP_RESULT + 2 * (route_table % 8) + epoch;
+    return trie.encode_node(node, trie.random_order());
+  endfunction
+
+  task automatic sweep_associations(int first_table);
+    for (int a = 0; a < 64; a++)
+      queue_association(a, 1, first_table + a, MODE_BURST);
+    settle();
+    run(40);
+  endtask
+
+  // epoch 2 picks one at random for each table
+  task automatic sweep_commits(int first_table, int epoch);
+    int order [64];
+    foreach (order[i])
+      order[i] = first_table + i;
+    for (int i = 63; i > 0; i--) begin
+      int j;
+      int swap;
+      j = below(i + 1);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    foreach (order[i]) begin
+      writer.queue_commit(order[i], epoch == 2 ? chance(50) : epoch == 1, i % 3 == 0 ? MODE_TIGHT : MODE_PACED);
+      run(4 + below(8));
+    end
+    settle();
+    run(30);
+  endtask
+
+  // every route table committed and looked up in both epochs on every
+  // pipeline, half of them at a time through the association map, with
+  // misses before each commit and after a single-edge and a longer reset
+  task automatic sweep_route_tables();
+    for (int code = 0; code < 16; code++)
+      writer.queue_word(TARGET_RESULT, SWEEP_RESULT + code, sweep_entry(code), MODE_BURST);
+    for (int n = 0; n < 256; n++)
+      writer.queue_word(0, n, sweep_root(n / 2, n % 2), MODE_BURST);
+    lookups.probes.delete();
+    for (int a = 0; a < 64; a++)
+      lookups.add(6'(a), random32(), 32'hffff_ffff);
+    offer_all(100);
+    sweep_associations(0);
+
+    sweep_commits(0, 0);
+    sweep_commits(0, 1);
+    sweep_associations(64);
+    sweep_commits(64, 0);
+    sweep_commits(64, 1);
+    reset_pulse(1);
+    run(40);
+    sweep_commits(64, 2);
+    sweep_associations(0);
+    sweep_commits(0, 2);
+    reset_pulse(2 + below(6));
+    run(40);
+  endtask
+
   // every table rewritten under probes that its words change
   task automatic test_tables();
     route_list_t routes;
     bit [63:0] propagation;
+
+    sweep_route_tables();
 
     for (int a = 0; a < 64; a++) begin
       lookups.association_valid[a] = a < 48;
@@ -1557,6 +1740,51 @@ module merino_tb;
     end
     settle();
     run(60);
+
+    // a result word completed behind a waiting item is held in the staging
+    // word itself, while pipeline 0 carries other data
+    foreach (alternate[k])
+      if (alternate[k]) begin
+        alternate[k] = 0;
+        queue_path_node(k, 0, MODE_BURST);
+      end
+    settle();
+    probe_path_level(-1);
+    run(30);
+    for (int round = 0; round < 8; round++) begin
+      int e;
+      int source;
+      int chunks [3];
+      bit [127:0] data;
+      e = below(trie.path_entry_address.size());
+      data = trie.path_entry_data[e];
+      data[17 * 6 +: 17] = trie.record(1, KIND_STATIC, below(4), 63, below(64));
+      chunks = '{0, 1, 2};
+      for (int i = 2; i > 0; i--) begin
+        int j;
+        int swap;
+        j = below(i + 1);
+        swap = chunks[i];
+        chunks[i] = chunks[j];
+        chunks[j] = swap;
+      end
+      writer.queue_propagation(40, trie.path_propagation(10'(random32())), MODE_BURST);
+      foreach (chunks[i])
+        writer.queue_raw(writer.beat_word(COMMAND_WRITE, TARGET_RESULT, trie.path_entry_address[e], chunks[i],
+                                          data[32 * chunks[i] +: 32]), MODE_BURST);
+      if (round % 2 == 0) begin
+        writer.queue_commit(41, chance(50), MODE_BURST);
+      end else begin
+        // the association beat takes chunk 0 of the staging word
+        source = lookups.source_of(40);
+        queue_association(source, 1, 40, MODE_BURST);
+        data[31:0] = {24'd0, 7'd40, 1'b1};
+      end
+      writer.queue_raw(writer.beat_word(COMMAND_WRITE, TARGET_RESULT, trie.path_entry_address[e], 3, data[127:96]),
+                       MODE_BURST);
+      writer.shadow[TARGET_RESULT][trie.path_entry_address[e]] = data;
+      run(60);
+    end
   endtask
 
   function automatic bit [55:0] reserved_beat(bit [1:0] command, int target, int chunk);
@@ -1703,9 +1931,10 @@ module merino_tb;
     offer_all(100);
     run(100);
 
-    for (int round = 0; round < 8; round++) begin
+    // rounds 8 to 11 take resets of one to three low edges
+    for (int round = 0; round < 12; round++) begin
       int low_edges;
-      low_edges = 4 + below(6);
+      low_edges = round < 8 ? 4 + below(6) : 1 + (round % 2) * below(3);
       if (round % 2 == 1) begin
         for (int i = 0; i < 4; i++) begin
           int route_table;
@@ -1961,7 +2190,7 @@ module merino_tb;
         end
       end else if (pick < 84) begin
         run(below(40));
-        reset_pulse(4 + below(8));
+        reset_pulse(chance(30) ? 1 + below(3) : 4 + below(8));
         run(below(30));
         void'(writer.resend(model, 0, MODE_BURST));
         for (int u = 0; u < 4; u++)
@@ -2007,6 +2236,7 @@ module merino_tb;
     armed_response = 0;
     offer_beat = 0;
     hold_pct = 100;
+    withdraw_pct = 40;
     illegal_pct = 0;
     pair_sources = 0;
     workload_rebuilds = 0;
