@@ -1,7 +1,7 @@
 Merino-RLE integration notes
 ============================
 
-Merino-RLE (``merino_top``) is a hard block of about 616 x 356 um in ASAP7,
+Merino-RLE (``merino_top``) is a hard block of 514.08 x 357.48 um in ASAP7,
 routed on M1 to M7. It contains eight lookup slices, one per packet pipeline,
 and the configuration logic on pipeline 0. Its behaviour at the ports is given
 in the interface document (Merino-RLE interface), and its structure in the

@@ -298,27 +298,31 @@ place-6 and the routed slice, see the run records).
 Top floorplan
 ~~~~~~~~~~~~~
 
-The top is a rectangle of about 616 x 356 um. Coordinates are from its
-southwest corner.
+The top is a rectangle, derived in the floorplan script from the slice's
+abstract (111.348 x 167.400 um). Coordinates are from its southwest corner, and
+the figures are those of the routed top (see the run records).
 
-============================================ ============= ============
-region                                       x (um)        y (um)
-============================================ ============= ============
-monitor keep-out                             0 to 30       0 to 30
-west strip (top logic)                       0 to 34       30 to 350
-south port strip                             34 to 616     0 to 6
-south row, slices 4 to 7 (MX)                34 to 612     6 to 173
-spine                                        34 to 612     173 to 183
-north row, slices 0 to 3 (R0)                34 to 612     183 to 350
-north port strip                             0 to 616      350 to 356
-============================================ ============= ============
+============================================ ================= =================
+region                                       x (um)            y (um)
+============================================ ================= =================
+monitor keep-out                             0 to 30           0 to 30
+west strip (top logic)                       0 to 34.13        30 to 351.27
+south port strip                             34.13 to 509.65   0 to 6.21
+south row, slices 4 to 7 (MX)                34.13 to 509.65   6.21 to 173.61
+spine                                        34.13 to 509.65   173.61 to 183.87
+north row, slices 0 to 3 (R0)                34.13 to 509.65   183.87 to 351.27
+north port strip                             34.13 to 509.65   351.27 to 357.48
+============================================ ================= =================
 
-Slice p and slice p+4 stand at x = 34 + 147p to 171 + 147p. The width is
-4 x 137 + 3 x 10 + 34 + 4 = 616 um, from four slices, three 10 um channels, the
-34 um west strip and a 4 um east margin. The height is 2 x 167 + 10 + 2 x 6 =
-356 um, from two rows, the 10 um spine and two 6 um strips for the port
-buffers. Channels and the spine are 10 um against the specification's limit of
-12 um.
+Slice p and slice p+4 stand at x = 34.128 + 121.392p. The width is
+34.128 + 4 x 111.348 + 3 x 10.044 + 4.428 = 514.08 um, from the west strip,
+four slices, three channels of 10.044 um and an east margin of 4.428 um. The
+height is 6.21 + 2 x 167.4 + 10.26 + 6.21 = 357.48 um, from two rows, the
+10.26 um spine and two 6.21 um strips for the port buffers. The die is
+183,774 um2. Channels and the spine are held under the specification's limit
+of 12 um, and the slices stand on a 0.432 um grid so that their pins fall on
+the top's M5 tracks. The plan's first outline of 616 x 356 um assumed a
+137 um slice.
 
 The west strip holds the pipeline 0 split, the parser, the write scheduler and
 the reset synchronizer, next to slice 0. The 30 x 30 um keep-out of the chip's
@@ -335,7 +339,8 @@ pipeline p = 4 to 7                              south  over slice p, in the sam
 ``clk``, ``rst_n``, ``scan_en``, scan chains     west   north of the keep-out (y above 30 um)
 ================================================ ====== =======================================
 
-Each pipeline has 83 signal pins over its 137 um slice. The supply pins are
+Each pipeline has 83 signal pins over its 111.3 um slice, each standing over
+the slice pin that it feeds. The supply pins are
 the top's M7 straps (see Power). The ``cfg_*`` bus, reset and scan reach the
 slices along the spine, where the inner edges of both rows face each other.
 
