@@ -21,6 +21,7 @@ route-A  slice        route        +117.3   0        +8.2     0          8      
 route-B  slice        route        +88.0    0        +6.4     0          0         1,442.7 cells
 route-C  slice        final        +88.4    0        +7.3     0          0         1,406.7 cells
 so-s1    slice        sign-off     +88.9    0        +7.2     0          75,315    18,640 core
+so-s2    slice        sign-off     +84.7    0        +7.0     0          0         18,640 core, PASS
 top-1    top          placement    +152.8   0        n/a      0 (trial)  n/a       314.0 own cells, 183,958 die
 top-2    top          clock tree   n/a      n/a      n/a      n/a        n/a       skew 445 ps unbounded
 top-3    top          route        n/a      n/a      n/a      0          7,309     obstructed slice pins
