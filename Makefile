@@ -21,8 +21,8 @@ ci-checks: slice-final top-place
 	$(MAKE) check-reset-x check-vt check-scan-slice check-faults
 
 ci-function:
-	$(SIGNOFF) run signoff/merino_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/slice-function
-	$(SIGNOFF) run signoff/merino_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top-function
+	$(SIGNOFF) run signoff/merino_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/slice-function
+	$(SIGNOFF) run signoff/merino_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top-function
 
 ci-early: slice-place slice-views top-place
 	$(SIGNOFF) run signoff/merino_slice.toml --early $(SLICE_BUILD)/results/3_place.def --out $(CI_OUT)/slice-early
