@@ -162,13 +162,23 @@ $(SLICE_ABSTRACT_SDC): $(SLICE_FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
+# the router's abstract options come from the tool layer
+SLICE_ABSTRACT_ENV = $(SLICE_LAYOUT_ENV) ABSTRACT_ARGS="$(PNR_ABSTRACT_ARGS)"
+
 $(SLICE_STAMPS)/abstract: FORCE | $(SLICE_FINAL_DEF) $(SLICE_ABSTRACT_SDC)
 	$(call slice_stage_stamp,$@,$(SLICE_RESULTS)/6_final.odb $(SLICE_FINAL)/$(SLICE).spef $(SLICE_ABSTRACT_SDC) \
-	  $(addprefix $(SLICE_SCRIPTS)/,abstract_lef.tcl abstract_lib.tcl))
+	  $(SLICE_TECH_LEF) $(addprefix $(SLICE_SCRIPTS)/,abstract_lef.tcl abstract_clearance.py abstract_lib.tcl),$(SLICE_ABSTRACT_ENV))
 
+# The abstract keeps each pin under the obstruction of its own wire, which the top
+# would have to cross, so the obstruction is cleared round the pins after.
 $(SLICE_ABSTRACT)/$(SLICE).lef: $(SLICE_STAMPS)/abstract
-	$(SLICE_LAYOUT_ENV) ABSTRACT_DIR=$(SLICE_ABSTRACT) $(PNR_RUN) $(SLICE_SCRIPTS)/abstract_lef.tcl \
+	$(call tool_setting,PNR_ABSTRACT_ARGS)
+	@mkdir -p $(@D)
+	$(SLICE_ABSTRACT_ENV) $(PNR_RUN) $(SLICE_SCRIPTS)/abstract_lef.tcl \
 	  > $(SLICE_LOGS)/7_abstract_lef.log 2>&1 || { tail -n 40 $(SLICE_LOGS)/7_abstract_lef.log; exit 1; }
+	$(GDS_RUN) $(SLICE_SCRIPTS)/abstract_clearance.py --lef $(SLICE_RESULTS)/7_abstract.lef --tech $(SLICE_TECH_LEF) \
+	  --out $@ >> $(SLICE_LOGS)/7_abstract_lef.log 2>&1 || { tail -n 20 $(SLICE_LOGS)/7_abstract_lef.log; exit 1; }
+	@tail -n 1 $(SLICE_LOGS)/7_abstract_lef.log
 
 $(SLICE_ABSTRACT)/$(SLICE)_%.lib: $(SLICE_STAMPS)/abstract
 	$(SLICE_LAYOUT_ENV) LIB_FILES="$(call slice_libs,$*)" SDC_FILE=$(SLICE_ABSTRACT_SDC) FINAL_DIR=$(SLICE_FINAL) \
