@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
 include checks/checks.mk
+include eco/eco.mk
 
 .PHONY: all place ci ci-function ci-early ci-floorplan ci-floorplan-faults ci-checks
 all: place
