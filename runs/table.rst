@@ -26,4 +26,7 @@ top-1    top          placement    +152.8   0        n/a      0 (trial)  n/a    
 top-2    top          clock tree   n/a      n/a      n/a      n/a        n/a       skew 445 ps unbounded
 top-3    top          route        n/a      n/a      n/a      0          7,309     obstructed slice pins
 top-4    top          final        +71.8    0        +5.4     0          0         405.9 own cells, 183,774 die
+top-5    top          final        +84.1    0        +6.3     0          0         IR 1.12%
+eco-s1   slice        ECO round 1  +62.6    0        +7.0     n/a        0         0 changed, 1,000 ps
+eco-t1   top          ECO round 1  +61.6    0        +5.7     n/a        0         0 changed, 1,000 ps
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
