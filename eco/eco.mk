@@ -109,9 +109,10 @@ $(ECO_TOP_DEF): $(ECO_TOP_LAST)/merino_top.odb
 	@mkdir -p $(@D)
 	cp $(addprefix $(ECO_TOP_LAST)/merino_top,.odb .v .spef .def) $(@D)/
 
-$(ECO_TOP_GDS): $(ECO_TOP_DEF) $(ECO_SLICE_GDS) $(TOP_SCRIPTS)/merge_gds.py
+$(ECO_TOP_GDS): $(ECO_TOP_DEF) $(ECO_SLICE_GDS) $(ECO_SLICE_VIEWS)/$(SLICE).lef $(TOP_SCRIPTS)/merge_gds.py
 	$(GDS_RUN) $(TOP_SCRIPTS)/merge_gds.py --def $(ECO_TOP_DEF) --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
-	  --lef $(TOP_TECH_LEF) $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) --block $(ECO_SLICE_GDS) \
+	  $(foreach lef,$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(ECO_SLICE_VIEWS)/$(SLICE).lef,--lef $(lef)) \
+	  $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) --block $(ECO_SLICE_GDS) \
 	  --allow-empty 'fakeram.*' --out $@ > $(ECO_TOP)/gds.log 2>&1 || { tail -n 20 $(ECO_TOP)/gds.log; exit 1; }
 	@tail -n 1 $(ECO_TOP)/gds.log
 

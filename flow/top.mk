@@ -167,9 +167,11 @@ $(TOP_FINAL_DEF): $(TOP_BUILD)/final.odb
 TOP_CELL_GDS = $(foreach vt,L R,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_SLICE_GDS ?= $(SLICE_FINAL_GDS)
 
-$(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(TOP_SLICE_GDS) $(TOP_SCRIPTS)/merge_gds.py
+# The DEF reader needs every cell's LEF for its size, or flipped cells land a row off.
+$(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) $(TOP_SCRIPTS)/merge_gds.py
 	$(GDS_RUN) $(TOP_SCRIPTS)/merge_gds.py --def $(TOP_FINAL_DEF) --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
-	    --lef $(TOP_TECH_LEF) $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) --block $(TOP_SLICE_GDS) \
+	    $(foreach lef,$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SLICE_LEF),--lef $(lef)) \
+	    $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) --block $(TOP_SLICE_GDS) \
 	    --allow-empty 'fakeram.*' --out $@ > $(TOP_BUILD)/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
 	@tail -n 1 $(TOP_BUILD)/gds.log
 

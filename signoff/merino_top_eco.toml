@@ -45,12 +45,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the reset pin is asynchronous and passes the two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "rst_n is held high while the chains shift"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
