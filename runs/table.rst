@@ -29,4 +29,5 @@ top-4    top          final        +71.8    0        +5.4     0          0      
 top-5    top          final        +84.1    0        +6.3     0          0         IR 1.12%
 eco-s1   slice        ECO round 1  +62.6    0        +7.0     n/a        0         0 changed, 1,000 ps
 eco-t1   top          ECO round 1  +61.6    0        +5.7     n/a        0         0 changed, 1,000 ps
+so-t1    top          sign-off     +84.1    0        +6.3     0          open      lvs, crossings fail
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
