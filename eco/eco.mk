@@ -45,7 +45,7 @@ $(ECO_SLICE_DEF): $(ECO_SLICE_LAST)/$(SLICE).odb
 
 $(ECO_SLICE_GDS): $(ECO_SLICE_DEF) $(SLICE_SCRIPTS)/merge_gds.py
 	$(GDS_RUN) $(SLICE_SCRIPTS)/merge_gds.py --def $(ECO_SLICE_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(foreach lef,$(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_SRAM_LEFS),--lef $(lef)) \
+	  $(foreach lef,$(abspath $(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_SRAM_LEFS)),--lef $(lef)) \
 	  $(foreach gds,$(SLICE_CELL_GDS),--gds $(gds)) --allow-empty 'fakeram.*' \
 	  --out $@ > $(ECO_SLICE)/gds.log 2>&1 || { tail -n 20 $(ECO_SLICE)/gds.log; exit 1; }
 	@tail -n 1 $(ECO_SLICE)/gds.log
@@ -111,7 +111,7 @@ $(ECO_TOP_DEF): $(ECO_TOP_LAST)/merino_top.odb
 
 $(ECO_TOP_GDS): $(ECO_TOP_DEF) $(ECO_SLICE_GDS) $(ECO_SLICE_VIEWS)/$(SLICE).lef $(TOP_SCRIPTS)/merge_gds.py
 	$(GDS_RUN) $(TOP_SCRIPTS)/merge_gds.py --def $(ECO_TOP_DEF) --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
-	  $(foreach lef,$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(ECO_SLICE_VIEWS)/$(SLICE).lef,--lef $(lef)) \
+	  $(foreach lef,$(abspath $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(ECO_SLICE_VIEWS)/$(SLICE).lef),--lef $(lef)) \
 	  $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) --block $(ECO_SLICE_GDS) \
 	  --allow-empty 'fakeram.*' --out $@ > $(ECO_TOP)/gds.log 2>&1 || { tail -n 20 $(ECO_TOP)/gds.log; exit 1; }
 	@tail -n 1 $(ECO_TOP)/gds.log

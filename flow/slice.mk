@@ -146,7 +146,7 @@ SLICE_CELL_GDS = $(foreach vt,$(SLICE_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(
 
 $(SLICE_FINAL_GDS): $(SLICE_FINAL_DEF) $(SLICE_SCRIPTS)/merge_gds.py
 	$(GDS_RUN) $(SLICE_SCRIPTS)/merge_gds.py --def $(SLICE_FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(foreach lef,$(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_SRAM_LEFS),--lef $(lef)) \
+	  $(foreach lef,$(abspath $(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_SRAM_LEFS)),--lef $(lef)) \
 	  $(foreach gds,$(SLICE_CELL_GDS),--gds $(gds)) --allow-empty 'fakeram.*' \
 	  --out $@ > $(SLICE_LOGS)/6_gds.log 2>&1 || { tail -n 20 $(SLICE_LOGS)/6_gds.log; exit 1; }
 	@tail -n 1 $(SLICE_LOGS)/6_gds.log

@@ -168,11 +168,18 @@ TOP_CELL_GDS = $(foreach vt,L R,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a
 TOP_SLICE_GDS ?= $(SLICE_FINAL_GDS)
 
 # The DEF reader needs every cell's LEF for its size, or flipped cells land a row off.
-$(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) $(TOP_SCRIPTS)/merge_gds.py
-	$(GDS_RUN) $(TOP_SCRIPTS)/merge_gds.py --def $(TOP_FINAL_DEF) --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
-	    $(foreach lef,$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SLICE_LEF),--lef $(lef)) \
-	    $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) --block $(TOP_SLICE_GDS) \
-	    --allow-empty 'fakeram.*' --out $@ > $(TOP_BUILD)/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
+# The merge's own arguments join its stamp, so a changed command redoes it.
+TOP_GDS_ARGS = --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
+    $(foreach lef,$(abspath $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SLICE_LEF)),--lef $(lef)) \
+    $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) --block $(TOP_SLICE_GDS) --allow-empty 'fakeram.*'
+
+$(TOP_BUILD)/gds.stamp: $(TOP_FINAL_DEF) $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) $(TOP_SCRIPTS)/merge_gds.py FORCE
+	@echo "$(GDS_RUN) $(TOP_GDS_ARGS)" > $@.settings
+	$(call content_stamp,$@,$(TOP_FINAL_DEF) $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) $(TOP_SCRIPTS)/merge_gds.py $@.settings)
+
+$(TOP_FINAL_GDS): $(TOP_BUILD)/gds.stamp
+	$(GDS_RUN) $(TOP_SCRIPTS)/merge_gds.py --def $(TOP_FINAL_DEF) $(TOP_GDS_ARGS) \
+	    --out $@ > $(TOP_BUILD)/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
 	@tail -n 1 $(TOP_BUILD)/gds.log
 
 # hand-off views from the final layout, one session for each corner
