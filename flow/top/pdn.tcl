@@ -14,7 +14,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stack from the rails to the M7 straps takes the same 80 nm cut pitch as
+# the slices' crossings, since pdngen's 66 nm pitch leaves V6 cuts 34 nm apart
+# where the rules ask for 45.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
 
 # slices
 # M6 pairs over each slice cross its M5 supply straps and the top's M7
