@@ -30,4 +30,6 @@ top-5    top          final        +84.1    0        +6.3     0          0      
 eco-s1   slice        ECO round 1  +62.6    0        +7.0     n/a        0         0 changed, 1,000 ps
 eco-t1   top          ECO round 1  +61.6    0        +5.7     n/a        0         0 changed, 1,000 ps
 so-t1    top          sign-off     +84.1    0        +6.3     0          open      lvs, crossings fail
+so-t2    top          lvs, drc     n/a      n/a      n/a      n/a        40,273    lvs pass, drc fail
+top-6    top          final        n/a      n/a      +5.4     n/a        n/a       V6 cut pitch 80 nm
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
