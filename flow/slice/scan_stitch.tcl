@@ -74,17 +74,16 @@ proc output_net {flop} {
   return [$pin getNet]
 }
 
-# scan input placeholders
-# The swap left each scan input on its own flop's data net. Anything else means the
-# netlist was stitched already or changed since the swap.
+# open scan inputs
+# The swap left each scan input open. A connected one means the netlist was
+# stitched already or changed since the swap.
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set scan_input [$inst findITerm SI]
-  if {[$scan_input getNet] ne [[$inst findITerm D] getNet]} {
-    error "[$inst getName] has its scan input on another net than its data"
+  if {[$scan_input getNet] ne "NULL"} {
+    error "[$inst getName] has its scan input connected before stitching"
   }
-  $scan_input disconnect
   lappend flops $inst
 }
 

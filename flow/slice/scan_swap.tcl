@@ -17,9 +17,10 @@ foreach flop [$block getInsts] {
   set scan_flop [odb::dbInst_create $block $scan_master $name]
   dict for {pin net} $nets { [$scan_flop findITerm $pin] connect $net }
   [$scan_flop findITerm SE] connect $scan_enable
-  # until the chains are stitched the scan input shares the data net, so that no pin
-  # floats and no path is added
-  [$scan_flop findITerm SI] connect [dict get $nets D]
+  # The scan input stays open until the chains are stitched after global placement.
+  # While it shared the data net, the timing-driven placement's buffering could move
+  # it onto a copy of that net (run of 2026-12-22, u_result.fetch_bank[1]), and the
+  # buffer left behind would drive nothing once it was stitched.
   incr swapped
 }
 puts "scan flops: $swapped"
