@@ -47,5 +47,10 @@ for index in used:
 if empty:
     sys.exit(f"no layout for {len(empty)} cells: {', '.join(sorted(empty)[:10])}")
 
-layout.write(args.out)
+# no dates in the library header, so that a merge of the same inputs gives the same
+# file, and a level that was signed off on it still matches
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"wrote {args.out}: {len(used)} cells under {top.name}")
