@@ -195,11 +195,16 @@ $(TOP_VIEWS_SDC): $(TOP_FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TOP_VIEWS)/merino_top.lef: $(TOP_BUILD)/final.odb $(TOP_SCRIPTS)/views_lef.tcl
+# As at the slice, the abstract keeps each pin under its own wire's obstruction,
+# which is cleared round the pins after.
+$(TOP_VIEWS)/merino_top.lef: $(TOP_BUILD)/final.odb $(TOP_SCRIPTS)/views_lef.tcl $(SLICE_SCRIPTS)/abstract_clearance.py
 	$(call tool_setting,PNR_ABSTRACT_ARGS)
-	@mkdir -p $(@D)
-	IN=$(TOP_BUILD)/final.odb VIEWS_DIR=$(TOP_VIEWS) ABSTRACT_ARGS="$(PNR_ABSTRACT_ARGS)" $(PNR_RUN) $(TOP_SCRIPTS)/views_lef.tcl \
+	@mkdir -p $(@D) $(TOP_BUILD)/abstract
+	IN=$(TOP_BUILD)/final.odb VIEWS_DIR=$(TOP_BUILD)/abstract ABSTRACT_ARGS="$(PNR_ABSTRACT_ARGS)" $(PNR_RUN) $(TOP_SCRIPTS)/views_lef.tcl \
 	    > $(TOP_BUILD)/views_lef.log 2>&1 || { tail -n 40 $(TOP_BUILD)/views_lef.log; exit 1; }
+	$(GDS_RUN) $(SLICE_SCRIPTS)/abstract_clearance.py --lef $(TOP_BUILD)/abstract/merino_top.lef --tech $(TOP_TECH_LEF) \
+	    --out $@ >> $(TOP_BUILD)/views_lef.log 2>&1 || { tail -n 20 $(TOP_BUILD)/views_lef.log; exit 1; }
+	@tail -n 1 $(TOP_BUILD)/views_lef.log
 
 $(TOP_VIEWS)/merino_top_%.lib: $(TOP_BUILD)/final.odb $(TOP_VIEWS_SDC) $(TOP_SCRIPTS)/views_lib.tcl
 	IN=$(TOP_BUILD)/final.odb CORNER_LIBS="$(call top_corner_libs,$*)" VIEWS_SDC=$(TOP_VIEWS_SDC) \
