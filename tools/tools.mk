@@ -31,3 +31,6 @@ include tools/equivalence.mk
 # obstruction over the pins unless it keeps the detail of the layout.
 PNR_CTS_ARGS = -max_skew 30
 PNR_ABSTRACT_ARGS = -bloat_factor 0 -edge_detail 1.0
+# Electrical repair leaves the nets of ports held by case analysis alone unless
+# asked, and scan_en is held in both modes, so its tree needs the option.
+PNR_REPAIR_ARGS = -case_ports
