@@ -100,11 +100,15 @@ $(SLICE_FLOORPLAN): $(SLICE_STAMPS)/floorplan
 # placement
 SLICE_PLACED = $(SLICE_RESULTS)/3_place.odb
 
+# the options of electrical repair come from the tool layer
+SLICE_PLACE_ENV = $(SLICE_LAYOUT_ENV) REPAIR_ARGS="$(PNR_REPAIR_ARGS)"
+
 $(SLICE_STAMPS)/place: FORCE | $(SLICE_FLOORPLAN)
-	$(call slice_stage_stamp,$@,$(SLICE_FLOORPLAN) $(addprefix $(SLICE_SCRIPTS)/,place.tcl global_place.tcl scan_stitch.tcl) $(SLICE_FUNC_SDC))
+	$(call tool_setting,PNR_REPAIR_ARGS)
+	$(call slice_stage_stamp,$@,$(SLICE_FLOORPLAN) $(addprefix $(SLICE_SCRIPTS)/,place.tcl global_place.tcl scan_stitch.tcl) $(SLICE_FUNC_SDC),$(SLICE_PLACE_ENV))
 
 $(SLICE_PLACED): $(SLICE_STAMPS)/place
-	$(call slice_stage_run,$(SLICE_SCRIPTS)/place.tcl,3_place)
+	$(call slice_stage_run,$(SLICE_SCRIPTS)/place.tcl,3_place,$(SLICE_PLACE_ENV))
 	@cat $(SLICE_REPORTS)/3_place.txt
 
 # clock tree

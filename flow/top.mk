@@ -79,7 +79,7 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(TOP_PLATFORM) \
 # top_stage: stage name, input
 define top_stage
 	@mkdir -p $(TOP_REPORTS)
-	$(TOP_LAYOUT_ENV) IN=$(2) OUT=$@ $(PNR_RUN) $(TOP_SCRIPTS)/$(1).tcl > $(TOP_BUILD)/$(1).log 2>&1 \
+	$(TOP_LAYOUT_ENV) REPAIR_ARGS="$(PNR_REPAIR_ARGS)" IN=$(2) OUT=$@ $(PNR_RUN) $(TOP_SCRIPTS)/$(1).tcl > $(TOP_BUILD)/$(1).log 2>&1 \
 	    || { tail -n 40 $(TOP_BUILD)/$(1).log; exit 1; }
 endef
 
@@ -106,7 +106,8 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.stamp | $(TOP_BUILD)/pins.odb
 
 # placement
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/pdn.stamp FORCE
-	@echo '$(TOP_LAYOUT_ENV) $(PNR_RUN)' > $@.settings
+	$(call tool_setting,PNR_REPAIR_ARGS)
+	@echo '$(TOP_LAYOUT_ENV) REPAIR_ARGS="$(PNR_REPAIR_ARGS)" $(PNR_RUN)' > $@.settings
 	$(call content_stamp,$@,$< $@.settings $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/libraries.tcl)
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp | $(TOP_BUILD)/pdn.odb

@@ -10,12 +10,13 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # port buffers and electrical repair
 # scan_en is held by case analysis in both modes, so its port buffer is put in by hand
-# and its tree is built by repair of the case-held ports
+# and its tree is built by repair of the case-held ports, with the tool layer's
+# options for them
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell BUFx2_ASAP7_75t_L \
   -buffer_name scan_en_port
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_ARGS)
 
 # legal placement
 detailed_placement

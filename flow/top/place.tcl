@@ -20,9 +20,10 @@ source $::env(FLOW_TOP)/scan_stitch.tcl
 # Setup is repaired to 70 ps beyond the clock, which the 1,000 ps revision
 # takes 41 ps of, and the top's tree up to 30 ps of as skew between the
 # configuration registers and the slice clock pins. The nets of scan_en are
-# under case analysis, so their buffer tree needs -case_ports.
+# under case analysis, so their buffer tree needs the tool layer's options for
+# case-held ports.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_ARGS)
 repair_timing -setup -setup_margin 70
 detailed_placement
 check_placement
