@@ -41,14 +41,15 @@ foreach inst [$block getInsts] {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# constraints
-if {![check_setup -verbose]} { error "the constraints leave paths or ports untimed" }
-
 source [file join [file dirname [info script]] global_place.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 detailed_placement
 check_placement -verbose
+
+# constraints
+# The scan inputs stay open until the chains are stitched, so the constraints are
+# checked on the stitched netlist.
 if {![check_setup -verbose]} { error "the constraints leave paths or ports untimed after placement" }
 
 estimate_parasitics -placement
