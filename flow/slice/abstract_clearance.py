@@ -35,12 +35,7 @@ for layer, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1\b", technology, re
         clearance[layer] = units(max(values))
 
 # abstract
-text = open(args.lef).read()
-lines = text.split("\n")
-size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
-if not size:
-    raise SystemExit(f"no SIZE in {args.lef}")
-width, height = units(size.group(1)), units(size.group(2))
+lines = open(args.lef).read().split("\n")
 start = lines.index("  OBS")
 end = lines.index("  END", start)
 
@@ -54,7 +49,7 @@ for line in lines[:start]:
         layer = words[1]
     elif words[:1] == ["RECT"] and pin:
         box = db.Box(*[units(word) for word in words[1:5]])
-        pins.setdefault(layer, []).append(box)
+        pins.setdefault(layer, db.Region()).insert(box)
     elif line.startswith("  END "):
         pin = None
 
@@ -73,34 +68,15 @@ for line in lines[start + 1:end]:
 # The writer leaves each pin, and the wire that leaves it inside the block, in the
 # obstruction. Within the clearance of a pin, the obstruction that touches the pin
 # is its own net's metal and goes. Metal of other nets there stays, since the
-# layout already keeps it apart from the pin. A pin on one edge is reached from
-# outside, so its room reaches no deeper into the block than the pin: metal
-# cleared deeper in was hidden from the level above, which put its own vias 20 nm
-# from it (M5.S.2 in run so-t4).
-def zone(box, margin):
-    left, bottom, right, top = box.left - margin, box.bottom - margin, box.right + margin, box.top + margin
-    south, north = box.bottom <= 0, box.top >= height
-    west, east = box.left <= 0, box.right >= width
-    if south and not north:
-        top = box.top
-    if north and not south:
-        bottom = box.bottom
-    if west and not east:
-        right = box.right
-    if east and not west:
-        left = box.left
-    return db.Box(left, bottom, right, top)
-
-
+# layout already keeps it apart from the pin.
 output = []
 for layer in order:
     region = obstructions[layer].merged()
     if layer in pins:
         if layer not in clearance:
             raise SystemExit(f"no spacing rule for {layer} in {args.tech}")
-        shapes = db.Region(pins[layer])
-        zones = db.Region([zone(box, clearance[layer]) for box in pins[layer]])
-        own = (region & zones).merged().interacting(shapes)
+        zones = pins[layer].sized(clearance[layer])
+        own = (region & zones).merged().interacting(pins[layer])
         region = region - own
     if region.is_empty():
         continue
