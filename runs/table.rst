@@ -32,4 +32,13 @@ eco-t1   top          ECO round 1  +61.6    0        +5.7     n/a        0      
 so-t1    top          sign-off     +84.1    0        +6.3     0          open      lvs, crossings fail
 so-t2    top          lvs, drc     n/a      n/a      n/a      n/a        40,273    lvs pass, drc fail
 top-6    top          final        n/a      n/a      +5.4     n/a        n/a       V6 cut pitch 80 nm
+so-s3    slice        sign-off     +78.8    0        +9.7     0          0         18,640 core, PASS
+so-t3    top          sign-off     +88.3    0        +10.0    0          0         IR 1.16%, PASS
+so-es1   slice        sign-off     +58.8    0        +9.7     0          0         1,000 ps, PASS
+so-et1   top          sign-off     +65.1    0        +10.0    0          0         1,000 ps, PASS
+so-s4    slice        sign-off     +97.7    0        +9.2     0          0         no edge rows, PASS
+so-es2   slice        sign-off     +77.7    0        +9.2     0          0         no edge rows, PASS
+so-t4    top          sign-off     +85.1    0        +10.0    0          8         M5.S.2, withdrawn
+so-t5    top          sign-off     stopped  stopped  stopped  0          n/a       2,716 router markers
+so-t6    top          routing      n/a      n/a      n/a      n/a        n/a       458 markers, 1 short
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
