@@ -70,6 +70,14 @@ set die_width [expr {ceil($core_area / $die_height / $site_width) * $site_width}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+
+# no rows along the north and south edges
+# The rails of rows on the die's edge, and the via stacks from them to the M5
+# straps, reached up to 23 nm past it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == [[$block getDieArea] yMax]} { odb::dbRow_destroy $row }
+}
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # macros

@@ -30,3 +30,40 @@ define_pdn_grid -name srams -macro -cells [lsort -unique $srams] -halo {1.0 1.08
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+
+# straps and their pins end on the die's edges
+# pdngen takes the M5 straps 9 nm past the core, which is the die here, and the
+# supply pins with them.
+set die [[ord::get_db_block] getDieArea]
+proc clip_to_die {box die} {
+  list [$box xMin] [expr {max([$box yMin], [$die yMin])}] [$box xMax] [expr {min([$box yMax], [$die yMax])}]
+}
+set clipped 0
+foreach supply {VDD VSS} {
+  set net [[ord::get_db_block] findNet $supply]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || ([$box yMin] >= [$die yMin] && [$box yMax] <= [$die yMax])} continue
+      set layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      set bounds [clip_to_die $box $die]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer {*}$bounds $shape
+      incr clipped
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      foreach box [$bpin getBoxes] { lappend boxes [list [$box getTechLayer] [clip_to_die $box $die]] }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      foreach box $boxes {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [lindex $box 0] {*}[lindex $box 1]
+        $pin setPlacementStatus $status
+      }
+    }
+  }
+}
+puts "supply shapes clipped to the die: $clipped"
