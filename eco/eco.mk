@@ -63,7 +63,7 @@ $(ECO_SLICE_VIEWS)/$(SLICE).lef: $(ECO_SLICE_DEF) $(addprefix $(SLICE_SCRIPTS)/,
 	$(SLICE_ABSTRACT_ENV) RESULTS_DIR=$(ECO_SLICE)/results $(PNR_RUN) $(SLICE_SCRIPTS)/abstract_lef.tcl \
 	  > $(ECO_SLICE)/abstract_lef.log 2>&1 || { tail -n 40 $(ECO_SLICE)/abstract_lef.log; exit 1; }
 	$(GDS_RUN) $(SLICE_SCRIPTS)/abstract_clearance.py --lef $(ECO_SLICE)/results/7_abstract.lef --tech $(SLICE_TECH_LEF) \
-	  --out $@ >> $(ECO_SLICE)/abstract_lef.log 2>&1 || { tail -n 20 $(ECO_SLICE)/abstract_lef.log; exit 1; }
+	  --cover $(SLICE_ABSTRACT_COVER) --out $@ >> $(ECO_SLICE)/abstract_lef.log 2>&1 || { tail -n 20 $(ECO_SLICE)/abstract_lef.log; exit 1; }
 	@tail -n 1 $(ECO_SLICE)/abstract_lef.log
 
 $(ECO_SLICE_VIEWS)/$(SLICE).sdc: $(SLICE_ABSTRACT_SDC) $(ECO_SDC)

@@ -167,7 +167,9 @@ $(SLICE_ABSTRACT_SDC): $(SLICE_FUNC_SDC)
 	grep -v set_driving_cell $< > $@
 
 # the router's abstract options come from the tool layer
-SLICE_ABSTRACT_ENV = $(SLICE_LAYOUT_ENV) ABSTRACT_ARGS="$(PNR_ABSTRACT_ARGS)"
+# the slice's own layers are closed in its LEF but round the pins
+SLICE_ABSTRACT_COVER = M1 M2 M3 M4 M5
+SLICE_ABSTRACT_ENV = $(SLICE_LAYOUT_ENV) ABSTRACT_ARGS="$(PNR_ABSTRACT_ARGS)" ABSTRACT_COVER="$(SLICE_ABSTRACT_COVER)"
 
 $(SLICE_STAMPS)/abstract: FORCE | $(SLICE_FINAL_DEF) $(SLICE_ABSTRACT_SDC)
 	$(call slice_stage_stamp,$@,$(SLICE_RESULTS)/6_final.odb $(SLICE_FINAL)/$(SLICE).spef $(SLICE_ABSTRACT_SDC) \
@@ -181,7 +183,7 @@ $(SLICE_ABSTRACT)/$(SLICE).lef: $(SLICE_STAMPS)/abstract
 	$(SLICE_ABSTRACT_ENV) $(PNR_RUN) $(SLICE_SCRIPTS)/abstract_lef.tcl \
 	  > $(SLICE_LOGS)/7_abstract_lef.log 2>&1 || { tail -n 40 $(SLICE_LOGS)/7_abstract_lef.log; exit 1; }
 	$(GDS_RUN) $(SLICE_SCRIPTS)/abstract_clearance.py --lef $(SLICE_RESULTS)/7_abstract.lef --tech $(SLICE_TECH_LEF) \
-	  --out $@ >> $(SLICE_LOGS)/7_abstract_lef.log 2>&1 || { tail -n 20 $(SLICE_LOGS)/7_abstract_lef.log; exit 1; }
+	  --cover $(SLICE_ABSTRACT_COVER) --out $@ >> $(SLICE_LOGS)/7_abstract_lef.log 2>&1 || { tail -n 20 $(SLICE_LOGS)/7_abstract_lef.log; exit 1; }
 	@tail -n 1 $(SLICE_LOGS)/7_abstract_lef.log
 
 $(SLICE_ABSTRACT)/$(SLICE)_%.lib: $(SLICE_STAMPS)/abstract
