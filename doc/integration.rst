@@ -10,7 +10,7 @@ specification (Merino-RLE specification).
 Ports and pin placement
 -----------------------
 
-Coordinates are from the block's southwest corner, as routed in run so-t3.
+Coordinates are from the block's southwest corner, as routed in run so-t7.
 
 .. list-table::
    :header-rows: 1
@@ -22,10 +22,10 @@ Coordinates are from the block's southwest corner, as routed in run so-t3.
    * - ``req_valid[p]``, ``req_ready[p]``, ``rsp_valid[p]`` and pipeline p's
        bits of ``req_data`` and ``rsp_data``, for p = 0 to 3
      - north
-     - over slice p, x = 54.3 + 121.392p to 115.7 + 121.392p
+     - over slice p, x = 54.2 + 121.392p to 116.3 + 121.392p
    * - the same ports of pipelines 4 to 7
      - south
-     - over slice p, x = 54.3 + 121.392(p-4) to 115.7 + 121.392(p-4)
+     - over slice p, x = 54.2 + 121.392(p-4) to 116.3 + 121.392(p-4)
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - west
      - y = 169.1 to 187.5, at the spine

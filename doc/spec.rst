@@ -293,7 +293,10 @@ follows from it. The macros cover 8 x 16.72 x 42.0 + 2 x 16.72 x 84.0 +
 cells gave a first outline of about 137 x 167 um. The synthesized slice has
 1,027.5 um2 of cells, so the core is (8,850 + 1,027.5) / 0.53 = 18,636 um2 and
 the outline is 111.3 x 167.4 um, with two channels of about 22 um (runs
-place-6 and the routed slice, see the run records).
+place-6 and the routed slice, see the run records). No cell row stands along
+the north and south edges, so that the rails and their via stacks stay inside
+the die. The rows cover 111.348 x 166.86 um, on which the synthesized cells
+and macros start at 53.2%.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -336,13 +339,16 @@ pins                                             edge   position
 pipeline p = 0 to 3 (request, ready, response)   north  over slice p, request over its channel 1
                                                         and response over its channel 2
 pipeline p = 4 to 7                              south  over slice p, in the same way
-``clk``, ``rst_n``, ``scan_en``, scan chains     west   north of the keep-out (y above 30 um)
+``clk``, ``rst_n``, ``scan_en``, scan chains     west   at the spine, y = 169 to 188 um
 ================================================ ====== =======================================
 
 Each pipeline has 83 signal pins over its 111.3 um slice, each standing over
 the slice pin that it feeds. The supply pins are
 the top's M7 straps (see Power). The ``cfg_*`` bus, reset and scan reach the
 slices along the spine, where the inner edges of both rows face each other.
+The slice's LEF closes M1 to M5 over the whole slice but round its pins, so
+the top reaches a slice pin from outside its edge and crosses the slices on
+M6 and M7 alone.
 
 Clocking
 --------

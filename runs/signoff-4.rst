@@ -3,8 +3,7 @@ Slice edges, attempted and withdrawn
 
 The slice's edge rails and their via stacks lie up to 23 nm past its die on
 M1 to M5. These runs tried to remove that. They ran in a second checkout at
-commits aa37fab and 32d2bf0, which were then reverted, so the signed-off
-layouts stay those of the third sign-off record.
+commits aa37fab and 32d2bf0, which were then reverted.
 
 Change
 ------
@@ -51,7 +50,6 @@ joined a VSS strap to VDD through a merged obstruction.
 Outcome
 -------
 
-Both commits were reverted. The edge overhang stays open in the pending
-list. A full cover of the slice on M1 to M4 in its abstract, with rooms
-only round the pins on M5, would keep the top's router out of the band, and
-is the next attempt.
+Both commits were reverted. The edge change was then taken again with the
+slice's LEF closed on M1 to M5 but round its pins, which keeps the top's
+router out of the slice (fifth sign-off record).

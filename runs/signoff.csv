@@ -3,65 +3,65 @@ merino_slice,bench_latency_cycles,22
 merino_slice,bench_lookup_slots_pct,100
 merino_slice,bench_workload_end_ns,6458.8
 merino_slice,bench_workload_start_ns,2298.8
-merino_slice,cell_area_um2,1399.17
-merino_slice,core_area_um2,18639.7
+merino_slice,cell_area_um2,1426.07
+merino_slice,core_area_um2,18579.5
 merino_slice,die_area_um2,18639.7
 merino_slice,excepted_endpoints,0
 merino_slice,exceptions,2
-merino_slice,hold_slack_ns,0.009721
+merino_slice,hold_slack_ns,0.009152
 merino_slice,period_ns,1.04
-merino_slice,power_mw,72.2563
-merino_slice,setup_slack_ns,0.078817
+merino_slice,power_mw,72.3621
+merino_slice,setup_slack_ns,0.097738
 merino_slice,synth_cells,6811
 merino_slice,timed_endpoints,10476
-merino_slice,wire_length_um,141711
+merino_slice,wire_length_um,142013
 merino_slice-eco,bench_latency_cycles,22
 merino_slice-eco,bench_lookup_slots_pct,100
 merino_slice-eco,bench_workload_end_ns,6210.4
 merino_slice-eco,bench_workload_start_ns,2210.4
-merino_slice-eco,cell_area_um2,1399.17
-merino_slice-eco,core_area_um2,18639.7
+merino_slice-eco,cell_area_um2,1426.07
+merino_slice-eco,core_area_um2,18579.5
 merino_slice-eco,die_area_um2,18639.7
 merino_slice-eco,excepted_endpoints,0
 merino_slice-eco,exceptions,2
-merino_slice-eco,hold_slack_ns,0.009721
+merino_slice-eco,hold_slack_ns,0.009152
 merino_slice-eco,period_ns,1
-merino_slice-eco,power_mw,73.6444
-merino_slice-eco,setup_slack_ns,0.058817
+merino_slice-eco,power_mw,73.7545
+merino_slice-eco,setup_slack_ns,0.077738
 merino_slice-eco,synth_cells,6811
 merino_slice-eco,timed_endpoints,10476
-merino_slice-eco,wire_length_um,141711
+merino_slice-eco,wire_length_um,142013
 merino_top,bench_latency_cycles,22
 merino_top,bench_lookup_slots_pct,100
 merino_top,bench_workload_end_ns,6458.8
 merino_top,bench_workload_start_ns,2298.8
-merino_top,cell_area_um2,414.932
+merino_top,cell_area_um2,382.215
 merino_top,core_area_um2,182833
 merino_top,die_area_um2,183773
 merino_top,excepted_endpoints,4
 merino_top,exceptions,6
-merino_top,hold_slack_ns,0.010046
+merino_top,hold_slack_ns,0.009037
 merino_top,max_delays_ns,1.04
 merino_top,period_ns,1.04
-merino_top,power_mw,579.033
-merino_top,setup_slack_ns,0.088274
-merino_top,synth_cells,1106
+merino_top,power_mw,579.753
+merino_top,setup_slack_ns,0.092775
+merino_top,synth_cells,1107
 merino_top,timed_endpoints,5460
-merino_top,wire_length_um,107494
+merino_top,wire_length_um,100650
 merino_top-eco,bench_latency_cycles,22
 merino_top-eco,bench_lookup_slots_pct,100
 merino_top-eco,bench_workload_end_ns,6210.4
 merino_top-eco,bench_workload_start_ns,2210.4
-merino_top-eco,cell_area_um2,414.932
+merino_top-eco,cell_area_um2,382.215
 merino_top-eco,core_area_um2,182833
 merino_top-eco,die_area_um2,183773
 merino_top-eco,excepted_endpoints,4
 merino_top-eco,exceptions,6
-merino_top-eco,hold_slack_ns,0.010046
+merino_top-eco,hold_slack_ns,0.009037
 merino_top-eco,max_delays_ns,2.04
 merino_top-eco,period_ns,1
-merino_top-eco,power_mw,590.177
-merino_top-eco,setup_slack_ns,0.065074
-merino_top-eco,synth_cells,1106
+merino_top-eco,power_mw,590.926
+merino_top-eco,setup_slack_ns,0.069575
+merino_top-eco,synth_cells,1107
 merino_top-eco,timed_endpoints,5460
-merino_top-eco,wire_length_um,107494
+merino_top-eco,wire_length_um,100650

@@ -41,4 +41,8 @@ so-es2   slice        sign-off     +77.7    0        +9.2     0          0      
 so-t4    top          sign-off     +85.1    0        +10.0    0          8         M5.S.2, withdrawn
 so-t5    top          sign-off     stopped  stopped  stopped  0          n/a       2,716 router markers
 so-t6    top          routing      n/a      n/a      n/a      n/a        n/a       458 markers, 1 short
+so-s5    slice        sign-off     +97.7    0        +9.2     0          0         no edge rows, PASS
+so-t7    top          sign-off     +92.8    0        +9.0     0          0         closed slice LEF, PASS
+so-es3   slice        sign-off     +77.7    0        +9.2     0          0         1,000 ps, PASS
+so-et3   top          sign-off     +69.6    0        +9.0     0          0         1,000 ps, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
