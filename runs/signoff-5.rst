@@ -57,3 +57,10 @@ The closing lines of run so-t7:
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF PASS merino_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The DRC deck samples windows, so it was run again on the same GDS files with
+other seeds (``--only drc --seed N``, each with its own ``--out``): seeds 2
+and 3 at the top (375 windows each) and seeds 2 to 5 in the slice (41
+windows each). Every one passed with no marker outside the stock rules.
+Windows shared between draws were not counted, so the share of the die that
+the deck has seen is not stated.

@@ -45,4 +45,7 @@ so-s5    slice        sign-off     +97.7    0        +9.2     0          0      
 so-t7    top          sign-off     +92.8    0        +9.0     0          0         closed slice LEF, PASS
 so-es3   slice        sign-off     +77.7    0        +9.2     0          0         1,000 ps, PASS
 so-et3   top          sign-off     +69.6    0        +9.0     0          0         1,000 ps, PASS
+drc-s2   top          drc, seed 2  n/a      n/a      n/a      n/a        0         375 windows, PASS
+drc-s3   top          drc, seed 3  n/a      n/a      n/a      n/a        0         375 windows, PASS
+drc-s4   slice        drc, seeds   n/a      n/a      n/a      n/a        0         seeds 2 to 5, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
