@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 14000
 
 [limits]
 ir_drop_pct = 1.0
@@ -26,3 +26,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at 53% starting utilization: (8,850 um2 of macros + 1,027.5 um2 of cells) / 0.53
+[[goal]]
+figure = "die_area_um2"
+min = 18450
+max = 18825

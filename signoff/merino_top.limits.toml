@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 22000
+cells = 2400
 
 [limits]
 ir_drop_pct = 2.0
@@ -49,3 +49,8 @@ min = 100.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 24
+
+# rectangle of the west strip, four slices and three channels across, two rows and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 184000
