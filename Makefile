@@ -8,6 +8,8 @@ include flow/slice.mk
 include flow/top.mk
 include checks/checks.mk
 include eco/eco.mk
+include checks/reports.mk
+include flow/handoff.mk
 
 .PHONY: all place ci ci-function ci-early ci-floorplan ci-floorplan-faults ci-checks
 all: place

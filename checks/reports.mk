@@ -1,0 +1,1 @@
+# clock and timing-budget reports of the routed layouts
