@@ -3,6 +3,7 @@
 # when their content changes, so a new date alone never redoes a stage.
 define content_stamp
 @mkdir -p $(dir $(1))
+@for input in $(2); do test -e $$input || { echo "FAIL $$input, an input of $(1), is missing"; exit 1; }; done
 @cat $(2) | md5sum > $(1).new
 @if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 endef

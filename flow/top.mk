@@ -130,7 +130,7 @@ define top_corner_stage
 endef
 
 # clock tree
-$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp FORCE
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp $(TOP_SLICE_LIB_FAST) FORCE
 	@echo '$(TOP_CORNER_ENV) $(PNR_RUN)' > $@.settings
 	$(call content_stamp,$@,$< $@.settings $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SUMMARY) $(TOP_SLICE_LIB_FAST))
 
@@ -207,7 +207,7 @@ $(TOP_VIEWS)/merino_top.lef: $(TOP_BUILD)/final.odb $(TOP_SCRIPTS)/views_lef.tcl
 	    --out $@ >> $(TOP_BUILD)/views_lef.log 2>&1 || { tail -n 20 $(TOP_BUILD)/views_lef.log; exit 1; }
 	@tail -n 1 $(TOP_BUILD)/views_lef.log
 
-$(TOP_VIEWS)/merino_top_%.lib: $(TOP_BUILD)/final.odb $(TOP_VIEWS_SDC) $(TOP_SCRIPTS)/views_lib.tcl
+$(TOP_VIEWS)/merino_top_%.lib: $(TOP_BUILD)/final.odb $(TOP_VIEWS_SDC) $(TOP_SCRIPTS)/views_lib.tcl $(TOP_SLICE_VIEWS)/merino_slice_%.lib
 	IN=$(TOP_BUILD)/final.odb CORNER_LIBS="$(call top_corner_libs,$*)" VIEWS_SDC=$(TOP_VIEWS_SDC) \
 	    SPEF=$(TOP_FINAL)/merino_top.spef PLATFORM_DIR=$(TOP_PLATFORM) VIEWS_DIR=$(TOP_VIEWS) VIEWS_CORNER=$* \
 	    $(PNR_RUN) $(TOP_SCRIPTS)/views_lib.tcl > $(TOP_BUILD)/views_$*.log 2>&1 \
