@@ -60,9 +60,9 @@ ci-floorplan-faults: slice-place top-place
 doc/images/slice_placed.png: $(SLICE_PICTURE)
 	convert $< -resize 360x -colors 32 $@
 
-# sign-off of both levels from a clean checkout
-.PHONY: signoff signoff-slice signoff-top own-checks
-signoff: signoff-slice signoff-top own-checks
+# sign-off of both levels and both revisions from a clean checkout
+.PHONY: signoff signoff-slice signoff-top own-checks own-checks-eco
+signoff: signoff-slice signoff-top signoff-eco-slice signoff-eco-top own-checks own-checks-eco
 
 signoff-slice: slice-final slice-views
 	$(SIGNOFF) run signoff/merino_slice.toml -j $(THREADS)
@@ -70,5 +70,14 @@ signoff-slice: slice-final slice-views
 signoff-top: signoff-slice top-final
 	$(SIGNOFF) run signoff/merino_top.toml -j $(THREADS)
 
-own-checks: slice-final top-final
+own-checks: slice-final slice-views top-final
 	$(MAKE) check-scan-slice check-scan-top check-reset-x check-vt top-flat-timing
+
+# The ECO keeps every flop and the RTL, so its netlists shift through the base's
+# chain order, and the reset check of the RTL stands for both revisions.
+own-checks-eco: eco-top
+	$(MAKE) check-scan-slice SCAN_SLICE_NETLIST=$(ECO_SLICE_FINAL)/$(SLICE).v SCAN_SLICE_OUT=$(CHECKS)/eco/scan_slice
+	$(MAKE) check-scan-top SCAN_TOP_NETLISTS="$(ECO_TOP_FINAL)/merino_top.v $(ECO_SLICE_VIEWS)/$(SLICE).v" \
+	  SCAN_TOP_OUT=$(CHECKS)/eco/scan_top
+	$(MAKE) check-vt VT_SLICE_DEF=$(ECO_SLICE_DEF) VT_TOP_DEF=$(ECO_TOP_DEF) VT_LIMIT=$(ECO_VT_LIMIT) VT_OUT=$(CHECKS)/eco/vt
+	$(MAKE) eco-flat-timing

@@ -116,6 +116,20 @@ $(ECO_TOP_GDS): $(ECO_TOP_DEF) $(ECO_SLICE_GDS) $(ECO_SLICE_VIEWS)/$(SLICE).lef 
 	  --allow-empty 'fakeram.*' --out $@ > $(ECO_TOP)/gds.log 2>&1 || { tail -n 20 $(ECO_TOP)/gds.log; exit 1; }
 	@tail -n 1 $(ECO_TOP)/gds.log
 
+# flat timing of the revision
+ECO_REPORTS = $(ECO_TOP)/reports
+ECO_VT_LIMIT = 28
+
+eco-flat-timing: $(ECO_TOP_DEF) $(ECO_SLICE_DEF)
+	@mkdir -p $(ECO_REPORTS)
+	SLOW_LIBS="$(call flat_libs,SS)" FAST_LIBS="$(call flat_libs,FF)" \
+	    SLICE_NETLIST=$(ECO_SLICE_FINAL)/$(SLICE).v SLICE_SPEF=$(ECO_SLICE_FINAL)/$(SLICE).spef \
+	    TOP_NETLIST=$(ECO_TOP_FINAL)/merino_top.v TOP_SPEF=$(ECO_TOP_FINAL)/merino_top.spef \
+	    CLOCK_PERIOD=$(ECO_PERIOD) FUNC_SDC="$(TOP_FUNC_SDC) $(ECO_SDC)" REPORTS=$(ECO_REPORTS) \
+	    $(PNR_RUN) $(TOP_SCRIPTS)/flat_timing.tcl > $(ECO_TOP)/flat_timing.log 2>&1 \
+	    || { tail -n 20 $(ECO_TOP)/flat_timing.log; exit 1; }
+	@cat $(ECO_REPORTS)/flat_summary.txt
+
 # sign-off of the revision
 signoff-eco-slice: eco-slice
 	$(SIGNOFF) run signoff/merino_slice_eco.toml -j $(THREADS)
@@ -123,7 +137,7 @@ signoff-eco-slice: eco-slice
 signoff-eco-top: signoff-eco-slice eco-top
 	$(SIGNOFF) run signoff/merino_top_eco.toml -j $(THREADS)
 
-.PHONY: eco-slice eco-top signoff-eco-slice signoff-eco-top eco-slice-round1 eco-slice-round2 \
+.PHONY: eco-slice eco-top eco-flat-timing signoff-eco-slice signoff-eco-top eco-slice-round1 eco-slice-round2 \
   eco-slice-round3 eco-top-round1 eco-top-round2 eco-top-round3
 eco-slice: $(ECO_SLICE_DEF) $(ECO_SLICE_GDS) $(ECO_SLICE_VIEW_FILES)
 eco-top: eco-slice $(ECO_TOP_DEF) $(ECO_TOP_GDS)

@@ -9,7 +9,7 @@ link_design merino_top
 # Read flat, the port budgets count from the mean clock arrival of all
 # registers, the slices' own included.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+foreach sdc $::env(FUNC_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 
 # the srams keep the slice's derate of their typical-only views
