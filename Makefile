@@ -56,9 +56,15 @@ ci-floorplan-faults: slice-place top-place
 	! LEVEL=top DEF=$(CI_OUT)/faults/top.def LEFS="$(TOP_CHECK_LEFS)" $(FLOORPLAN_CHECK) > $(CI_OUT)/faults/top.log 2>&1
 	grep '^FAIL u_slice4 is R0, MX planned' $(CI_OUT)/faults/top.log
 
-# the README's picture, from the placed slice
+# pictures of the documents: the routed top and the placed slice
+doc/images/top_routed.png: $(TOP_FINAL)/merino_top.png
+	convert $< -resize 480x -colors 32 $@
+
 doc/images/slice_placed.png: $(SLICE_PICTURE)
 	convert $< -resize 360x -colors 32 $@
+
+.PHONY: pictures
+pictures: doc/images/top_routed.png doc/images/slice_placed.png
 
 # sign-off of both levels and both revisions from a clean checkout
 .PHONY: signoff signoff-slice signoff-top own-checks own-checks-eco

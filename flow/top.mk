@@ -235,8 +235,15 @@ top-flat-timing: $(TOP_BUILD)/final.odb $(TOP_SLICE_FINAL_NETLIST) $(TOP_SLICE_F
 
 # picture of the placed top
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb $(TOP_SCRIPTS)/picture.tcl
-	$(TOP_LAYOUT_ENV) IN=$(TOP_BUILD)/place.def OUT=$@ $(VIEWER_RUN) $(TOP_SCRIPTS)/picture.tcl \
-	    > $(TOP_BUILD)/picture.log 2>&1 || { tail -n 20 $(TOP_BUILD)/picture.log; exit 1; }
+	$(TOP_LAYOUT_ENV) IN=$(TOP_BUILD)/place.def OUT=$@ PICTURE_LAYERS=M7 PICTURE_SUPPLIES=1 \
+	    $(VIEWER_RUN) $(TOP_SCRIPTS)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/picture.log; exit 1; }
+
+# picture of the routed top, signal wires only
+$(TOP_FINAL)/merino_top.png: $(TOP_FINAL_DEF) $(TOP_SCRIPTS)/picture.tcl
+	$(TOP_LAYOUT_ENV) IN=$(TOP_FINAL_DEF) OUT=$@ PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" PICTURE_SUPPLIES=0 \
+	    $(VIEWER_RUN) $(TOP_SCRIPTS)/picture.tcl > $(TOP_BUILD)/picture_final.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/picture_final.log; exit 1; }
 
 # targets
 .PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-final top-views \

@@ -3,10 +3,17 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(SLICE_LEF)] {
 }
 read_def $::env(IN)
 
-# slices, cells and the M7 grid, without taps, pins and names
+# slices, cells and the listed layers, without taps, pins and names
+set options {}
+foreach layer $::env(PICTURE_LAYERS) {
+    lappend options -display_option [list Layers/$layer true]
+}
+if {$::env(PICTURE_SUPPLIES) == 0} {
+    lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
 save_image -width 1600 \
     -display_option {Layers/* false} \
-    -display_option {Layers/M7 true} \
+    {*}$options \
     -display_option {Instances/Physical/* false} \
     -display_option {Misc/Instances/Pins false} \
     -display_option {Misc/Instances/Names false} \
