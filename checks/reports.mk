@@ -1,1 +1,80 @@
 # clock and timing-budget reports of the routed layouts
+REPORT_DIR = $(BUILD)/reports
+REPORT_REVISIONS = base eco
+
+.PHONY: report-clock
+.PRECIOUS: $(REPORT_DIR)/clock/%.txt
+
+# layouts of each revision
+REPORT_SLICE_FINAL_base = $(SLICE_FINAL)
+REPORT_SLICE_FINAL_eco = $(ECO_SLICE_FINAL)
+REPORT_TOP_FINAL_base = $(TOP_FINAL)
+REPORT_TOP_FINAL_eco = $(ECO_TOP_FINAL)
+REPORT_SLICE_VIEWS_base = $(TOP_SLICE_VIEWS)
+REPORT_SLICE_VIEWS_eco = $(ECO_SLICE_VIEWS)
+REPORT_SDC_base =
+REPORT_SDC_eco = $(ECO_SDC)
+# the base constraints take their own period when CLOCK_PERIOD is unset
+REPORT_PERIOD_base = -u CLOCK_PERIOD
+REPORT_PERIOD_eco = CLOCK_PERIOD=$(ECO_PERIOD)
+
+REPORT_INPUTS = $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF) $(ECO_SLICE_DEF) $(ECO_TOP_DEF) \
+  $(foreach corner,SS FF,$(TOP_SLICE_VIEWS)/$(SLICE)_$(corner).lib $(ECO_SLICE_VIEWS)/$(SLICE)_$(corner).lib)
+
+# inputs of each view: revision, corner
+report_libs_slice = $(call slice_libs,$(2))
+report_libs_top = $(call top_libs,$(2)) $(REPORT_SLICE_VIEWS_$(1))/$(SLICE)_$(2).lib
+report_libs_flat = $(call flat_libs,$(2))
+report_netlists_slice = $(REPORT_SLICE_FINAL_$(1))/$(SLICE).v
+report_netlists_top = $(REPORT_TOP_FINAL_$(1))/merino_top.v
+report_netlists_flat = $(call report_netlists_slice,$(1)) $(call report_netlists_top,$(1))
+report_spef_slice = $(REPORT_SLICE_FINAL_$(1))/$(SLICE).spef
+report_spef_top = $(REPORT_TOP_FINAL_$(1))/merino_top.spef
+report_spef_flat = $(call report_spef_top,$(1))
+report_sdc_slice = $(SLICE_FUNC_SDC) $(REPORT_SDC_$(1))
+report_sdc_top = $(TOP_FUNC_SDC) $(REPORT_SDC_$(1))
+report_sdc_flat = $(call report_sdc_top,$(1))
+report_design_slice = $(SLICE)
+report_design_top = merino_top
+report_design_flat = merino_top
+
+# report_env: revision, view, corner
+report_env = env $(REPORT_PERIOD_$(1)) REVISION=$(1) VIEW=$(2) CORNER=$(3) \
+  LIBS="$(strip $(call report_libs_$(2),$(1),$(3)))" NETLISTS="$(call report_netlists_$(2),$(1))" \
+  DESIGN=$(report_design_$(2)) SPEF=$(call report_spef_$(2),$(1)) SLICE_SPEF=$(call report_spef_slice,$(1)) \
+  SDC_FILES="$(strip $(call report_sdc_$(2),$(1)))"
+
+# One session loads one corner, named by the fragment (revision_view_corner). A
+# session that ends without its own FAIL line gets one.
+report_words = $(subst _, ,$(1))
+
+# report_session: fragment stem, script, further environment
+define report_session
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call report_env,$(word 1,$(call report_words,$(1))),$(word 2,$(call report_words,$(1))),$(word 3,$(call report_words,$(1)))) \
+	  $(3) OUT=$@ $(PNR_RUN) $(2) > $(@:.txt=.log) 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $@ 2>/dev/null; then \
+	    echo "FAIL $(call report_words,$(1)): the session ended with status $$status, see $(@:.txt=.log)" >> $@; fi; \
+	  test -s $@ || echo "FAIL $(call report_words,$(1)): the session wrote nothing, see $(@:.txt=.log)" > $@
+endef
+
+# report_summary: variable that holds the title
+define report_summary
+	@{ echo "# $($(1)), $* revision"; cat $^; } > $@
+	@cat $@
+	@! grep -q '^FAIL' $@
+endef
+
+# clock insertion and skew
+REPORT_CLOCK_SESSIONS = slice_SS slice_FF top_SS top_FF flat_SS flat_FF
+REPORT_CLOCK_TITLE = clock arrival of clk in ps from the clk port, midway between early and late, estimates on the typical-only SRAM views
+
+$(REPORT_DIR)/clock/%.txt: FORCE
+	$(call report_session,$*,checks/clock_tree.tcl)
+
+$(REPORT_DIR)/clock_%.txt: $(foreach session,$(REPORT_CLOCK_SESSIONS),$(REPORT_DIR)/clock/%_$(session).txt)
+	$(call report_summary,REPORT_CLOCK_TITLE)
+
+report-clock: $(REPORT_INPUTS)
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(foreach revision,$(REPORT_REVISIONS),$(REPORT_DIR)/clock_$(revision).txt)
