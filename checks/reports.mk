@@ -2,8 +2,8 @@
 REPORT_DIR = $(BUILD)/reports
 REPORT_REVISIONS = base eco
 
-.PHONY: report-clock
-.PRECIOUS: $(REPORT_DIR)/clock/%.txt
+.PHONY: report-clock report-budget
+.PRECIOUS: $(REPORT_DIR)/clock/%.txt $(REPORT_DIR)/budget/%.txt $(REPORT_DIR)/endpoints/%.txt
 
 # layouts of each revision
 REPORT_SLICE_FINAL_base = $(SLICE_FINAL)
@@ -78,3 +78,25 @@ $(REPORT_DIR)/clock_%.txt: $(foreach session,$(REPORT_CLOCK_SESSIONS),$(REPORT_D
 
 report-clock: $(REPORT_INPUTS)
 	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(foreach revision,$(REPORT_REVISIONS),$(REPORT_DIR)/clock_$(revision).txt)
+
+# measured timing budget and worst endpoints
+REPORT_BUDGET_SESSIONS = slice_SS flat_SS
+REPORT_ENDPOINT_SESSIONS = slice_SS slice_FF top_SS top_FF
+REPORT_BUDGET_TITLE = worst setup path of each group at SS in ps, path delay from the launching clock pin or port, estimates on the typical-only SRAM views
+REPORT_ENDPOINT_TITLE = five worst setup endpoints at SS and hold endpoints at FF in ps, estimates on the typical-only SRAM views
+
+$(REPORT_DIR)/budget/%.txt: FORCE
+	$(call report_session,$*,checks/timing_budget.tcl,PART=groups)
+
+$(REPORT_DIR)/endpoints/%.txt: FORCE
+	$(call report_session,$*,checks/timing_budget.tcl,PART=endpoints)
+
+$(REPORT_DIR)/budget_%.txt: $(foreach session,$(REPORT_BUDGET_SESSIONS),$(REPORT_DIR)/budget/%_$(session).txt)
+	$(call report_summary,REPORT_BUDGET_TITLE)
+
+$(REPORT_DIR)/endpoints_%.txt: $(foreach session,$(REPORT_ENDPOINT_SESSIONS),$(REPORT_DIR)/endpoints/%_$(session).txt)
+	$(call report_summary,REPORT_ENDPOINT_TITLE)
+
+report-budget: $(REPORT_INPUTS)
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) --no-print-directory \
+	  $(foreach revision,$(REPORT_REVISIONS),$(REPORT_DIR)/budget_$(revision).txt $(REPORT_DIR)/endpoints_$(revision).txt)
