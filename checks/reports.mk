@@ -2,7 +2,7 @@
 REPORT_DIR = $(BUILD)/reports
 REPORT_REVISIONS = base eco
 
-.PHONY: report-clock report-budget
+.PHONY: report-clock report-budget report-clock-fault report-budget-fault
 .PRECIOUS: $(REPORT_DIR)/clock/%.txt $(REPORT_DIR)/budget/%.txt $(REPORT_DIR)/endpoints/%.txt
 
 # layouts of each revision
@@ -100,3 +100,31 @@ $(REPORT_DIR)/endpoints_%.txt: $(foreach session,$(REPORT_ENDPOINT_SESSIONS),$(R
 report-budget: $(REPORT_INPUTS)
 	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) --no-print-directory \
 	  $(foreach revision,$(REPORT_REVISIONS),$(REPORT_DIR)/budget_$(revision).txt $(REPORT_DIR)/endpoints_$(revision).txt)
+
+# each report must fail once on a bad input
+REPORT_FAULTS = $(REPORT_DIR)/faults
+
+# the slice's parasitics without the nets of its clock tree
+report-clock-fault: $(SLICE_FINAL_DEF)
+	@mkdir -p $(REPORT_FAULTS)
+	awk '/^\*NAME_MAP/ { names = 1 } /^\*D_NET/ { names = 0; skip = ($$2 in tree) } \
+	  names && $$2 ~ /^clknet_/ { tree[$$1] = 1 } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(SLICE_FINAL)/$(SLICE).spef > $(REPORT_FAULTS)/$(SLICE).spef
+	! cmp -s $(SLICE_FINAL)/$(SLICE).spef $(REPORT_FAULTS)/$(SLICE).spef
+	! $(call report_env,base,slice,SS) SPEF=$(REPORT_FAULTS)/$(SLICE).spef OUT=$(REPORT_FAULTS)/clock.txt \
+	  $(PNR_RUN) checks/clock_tree.tcl > $(REPORT_FAULTS)/clock.log 2>&1
+	grep '^FAIL base slice SS: [0-9]* unannotated clock nets' $(REPORT_FAULTS)/clock.txt
+
+# the level 7 node memory renamed in the slice's netlist and parasitics, as a
+# changed module path would
+REPORT_FAULT_RENAME = s/u_level7\(\\*\)\.u_memory\(\\*\)\.u_macro/u_level7\1.u_memory\2.u_moved/g
+
+report-budget-fault: $(SLICE_FINAL_DEF)
+	@mkdir -p $(REPORT_FAULTS)
+	sed '$(REPORT_FAULT_RENAME)' $(SLICE_FINAL)/$(SLICE).v > $(REPORT_FAULTS)/$(SLICE).v
+	sed '$(REPORT_FAULT_RENAME)' $(SLICE_FINAL)/$(SLICE).spef > $(REPORT_FAULTS)/renamed.spef
+	! cmp -s $(SLICE_FINAL)/$(SLICE).v $(REPORT_FAULTS)/$(SLICE).v
+	! $(call report_env,base,slice,SS) NETLISTS=$(REPORT_FAULTS)/$(SLICE).v SPEF=$(REPORT_FAULTS)/renamed.spef \
+	  PART=groups OUT=$(REPORT_FAULTS)/budget.txt $(PNR_RUN) checks/timing_budget.tcl > $(REPORT_FAULTS)/budget.log 2>&1
+	grep '^FAIL base slice SS: level hop, first cycle, level 7: cells pattern u_level7.u_memory.u_macro matches nothing' \
+	  $(REPORT_FAULTS)/budget.txt
