@@ -21,7 +21,7 @@ CI_OUT = $(BUILD)/ci
 ci: ci-function slice-ci-place slice-equivalence ci-early ci-floorplan ci-floorplan-faults ci-checks
 
 ci-checks: slice-final top-place
-	$(MAKE) check-reset-x check-vt check-scan-slice check-faults
+	$(MAKE) check-reset-x check-vt check-scan-slice check-faults report-clock-fault report-budget-fault
 
 ci-function:
 	$(SIGNOFF) run signoff/merino_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/slice-function
@@ -67,8 +67,8 @@ doc/images/slice_placed.png: $(SLICE_PICTURE)
 pictures: doc/images/top_routed.png doc/images/slice_placed.png
 
 # sign-off of both levels and both revisions from a clean checkout
-.PHONY: signoff signoff-slice signoff-top own-checks own-checks-eco
-signoff: signoff-slice signoff-top signoff-eco-slice signoff-eco-top own-checks own-checks-eco
+.PHONY: signoff signoff-slice signoff-top own-checks own-checks-eco reports
+signoff: signoff-slice signoff-top signoff-eco-slice signoff-eco-top own-checks own-checks-eco reports
 
 signoff-slice: slice-final slice-views
 	$(SIGNOFF) run signoff/merino_slice.toml -j $(THREADS)
@@ -78,6 +78,9 @@ signoff-top: signoff-slice top-final
 
 own-checks: slice-final slice-views top-final
 	$(MAKE) check-scan-slice check-scan-top check-reset-x check-vt top-flat-timing
+
+# clock and timing-budget figures of both revisions
+reports: report-clock report-budget
 
 # The ECO keeps every flop and the RTL, so its netlists shift through the base's
 # chain order, and the reset check of the RTL stands for both revisions.
