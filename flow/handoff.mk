@@ -1,4 +1,11 @@
 # hand-off views of both levels and both revisions
+HANDOFF = $(BUILD)/handoff
+HANDOFF_SCRIPTS = flow/handoff
+HANDOFF_CHECK = $(HANDOFF)/check
+HANDOFF_REVISIONS = base eco
+HANDOFF_LEVELS = $(SLICE) merino_top
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
 
 # views of the ECO top, from the base's scripts
 ECO_TOP_VIEWS = $(ECO_TOP)/views
@@ -28,5 +35,76 @@ $(ECO_TOP_VIEWS)/merino_top_%.lib: $(ECO_TOP_DEF) $(ECO_TOP_VIEWS_SDC) $(ECO_SLI
 $(ECO_TOP_VIEWS)/merino_top.v $(ECO_TOP_VIEWS)/merino_top.spef: $(ECO_TOP_VIEWS)/%: $(ECO_TOP_DEF)
 	@mkdir -p $(@D)
 	cp $(ECO_TOP_FINAL)/$* $@
-.PHONY: eco-top-views
+
+# sources of each revision
+HANDOFF_base_$(SLICE)_GDS = $(SLICE_FINAL_GDS)
+HANDOFF_base_$(SLICE)_VIEWS = $(SLICE_ABSTRACT)
+HANDOFF_base_merino_top_GDS = $(TOP_FINAL_GDS)
+HANDOFF_base_merino_top_VIEWS = $(TOP_VIEWS)
+HANDOFF_eco_$(SLICE)_GDS = $(ECO_SLICE_GDS)
+HANDOFF_eco_$(SLICE)_VIEWS = $(ECO_SLICE_VIEWS)
+HANDOFF_eco_merino_top_GDS = $(ECO_TOP_GDS)
+HANDOFF_eco_merino_top_VIEWS = $(ECO_TOP_VIEWS)
+
+# handoff_files: revision, level
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(2),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+# The top is timed with the slice's hand-off views of its own revision.
+# handoff_libs: revision, level, corner
+handoff_libs = $(strip $(if $(filter $(SLICE),$(2)),$(call slice_libs,$(3)),$(call top_libs,$(3)) $(HANDOFF)/$(1)/$(SLICE)_$(3).lib))
+# handoff_lefs: revision, level
+handoff_lefs = $(if $(filter $(SLICE),$(2)),$(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_SRAM_LEFS),$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(HANDOFF)/$(1)/$(SLICE).lef)
+handoff_slice_files = $(if $(filter $(SLICE),$(2)),,$(HANDOFF)/$(1)/$(SLICE).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(SLICE)_$(corner).lib))
+
+# the ECO revision's func mode runs at its own period, with its uncertainty file
+# handoff_constraints: revision, level, mode
+handoff_constraints = constraints/$(2)_$(3).sdc $(if $(filter eco-func,$(1)-$(3)),$(ECO_SDC))
+handoff_period_env = $(if $(filter eco-func,$(1)-$(2)),CLOCK_PERIOD=$(ECO_PERIOD))
+
+# handoff_level: revision, level
+define handoff_level
+$(HANDOFF)/$(1)/$(2).gds: $(HANDOFF_$(1)_$(2)_GDS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2).lef $(HANDOFF)/$(1)/$(2).v: $(HANDOFF)/$(1)/%: $(HANDOFF_$(1)_$(2)_VIEWS)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)_%.lib: $(HANDOFF_$(1)_$(2)_VIEWS)/$(2)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# one extraction serves every corner
+$(HANDOFF)/$(1)/$(2)_%.spef: $(HANDOFF_$(1)_$(2)_VIEWS)/$(2).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# The project's constraints source a file of this machine, so each mode is read on
+# the routed layout at SS and written back with its values resolved.
+$(HANDOFF)/$(1)/$(2)_%.sdc: constraints/$(2)_%.sdc $(ECO_SDC) $(HANDOFF)/$(1)/$(2).v $(HANDOFF)/$(1)/$(2)_SS.spef \
+  $(call handoff_slice_files,$(1),$(2)) $(HANDOFF_SCRIPTS)/mode_sdc.tcl
+	@mkdir -p $(HANDOFF_CHECK)/$(1)
+	LEF_FILES="$(strip $(call handoff_lefs,$(1),$(2)))" LIB_FILES="$(call handoff_libs,$(1),$(2),SS)" \
+	  NETLIST=$(HANDOFF)/$(1)/$(2).v DESIGN_NAME=$(2) SPEF=$(HANDOFF)/$(1)/$(2)_SS.spef \
+	  SDC_FILES="$$(call handoff_constraints,$(1),$(2),$$*)" $$(call handoff_period_env,$(1),$$*) \
+	  OUT=$$@ REFERENCE=$(HANDOFF_CHECK)/$(1)/$(2)_$$*.slack $(PNR_RUN) $(HANDOFF_SCRIPTS)/mode_sdc.tcl \
+	  > $(HANDOFF_CHECK)/$(1)/$(2)_$$*_sdc.log 2>&1 || { rm -f $$@; tail -n 20 $(HANDOFF_CHECK)/$(1)/$(2)_$$*_sdc.log; exit 1; }
+endef
+
+# handoff_revision: revision
+define handoff_revision
+$(HANDOFF)/$(1)/manifest.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(1),$(level))) $(HANDOFF_SCRIPTS)/manifest.py
+	python3 $(HANDOFF_SCRIPTS)/manifest.py --folder $(HANDOFF)/$(1) --revision $(1) --levels $(HANDOFF_LEVELS) \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --out $$@
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
+
+.PHONY: handoff handoff-views eco-top-views
 eco-top-views: $(ECO_TOP_VIEW_FILES)
+handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest.txt)
+
+handoff: handoff-views
