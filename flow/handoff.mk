@@ -6,6 +6,7 @@ HANDOFF_REVISIONS = base eco
 HANDOFF_LEVELS = $(SLICE) merino_top
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
+HANDOFF_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # views of the ECO top, from the base's scripts
 ECO_TOP_VIEWS = $(ECO_TOP)/views
@@ -46,6 +47,11 @@ HANDOFF_eco_$(SLICE)_VIEWS = $(ECO_SLICE_VIEWS)
 HANDOFF_eco_merino_top_GDS = $(ECO_TOP_GDS)
 HANDOFF_eco_merino_top_VIEWS = $(ECO_TOP_VIEWS)
 
+# clock periods that the read check expects
+HANDOFF_base_PERIOD = 1040
+HANDOFF_eco_PERIOD = $(ECO_PERIOD)
+HANDOFF_SHIFT_PERIOD = 10000
+
 # handoff_files: revision, level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(2),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
@@ -61,6 +67,17 @@ handoff_slice_files = $(if $(filter $(SLICE),$(2)),,$(HANDOFF)/$(1)/$(SLICE).lef
 # handoff_constraints: revision, level, mode
 handoff_constraints = constraints/$(2)_$(3).sdc $(if $(filter eco-func,$(1)-$(3)),$(ECO_SDC))
 handoff_period_env = $(if $(filter eco-func,$(1)-$(2)),CLOCK_PERIOD=$(ECO_PERIOD))
+handoff_period = $(if $(filter func,$(2)),$(HANDOFF_$(1)_PERIOD),$(HANDOFF_SHIFT_PERIOD))
+
+# handoff_read_env: revision, level, corner, mode
+handoff_read_env = LEF_FILES="$(strip $(call handoff_lefs,$(1),$(2)))" LIB_FILES="$(call handoff_libs,$(1),$(2),$(3))" \
+  NETLIST=$(HANDOFF)/$(1)/$(2).v DESIGN_NAME=$(2) SPEF=$(HANDOFF)/$(1)/$(2)_$(3).spef SDC=$(HANDOFF)/$(1)/$(2)_$(4).sdc \
+  PERIOD=$(call handoff_period,$(1),$(4)) CHECK_LABEL="$(1) $(2) $(3) $(4)" \
+  $(if $(filter func,$(4)),LEVEL_LIB=$(HANDOFF)/$(1)/$(2)_$(3).lib) \
+  $(if $(filter SS,$(3)),REFERENCE=$(HANDOFF_CHECK)/$(1)/$(2)_$(4).slack)
+
+handoff_corner = $(word 1,$(subst _, ,$*))
+handoff_mode = $(word 2,$(subst _, ,$*))
 
 # handoff_level: revision, level
 define handoff_level
@@ -91,6 +108,21 @@ $(HANDOFF)/$(1)/$(2)_%.sdc: constraints/$(2)_%.sdc $(ECO_SDC) $(HANDOFF)/$(1)/$(
 	  SDC_FILES="$$(call handoff_constraints,$(1),$(2),$$*)" $$(call handoff_period_env,$(1),$$*) \
 	  OUT=$$@ REFERENCE=$(HANDOFF_CHECK)/$(1)/$(2)_$$*.slack $(PNR_RUN) $(HANDOFF_SCRIPTS)/mode_sdc.tcl \
 	  > $(HANDOFF_CHECK)/$(1)/$(2)_$$*_sdc.log 2>&1 || { rm -f $$@; tail -n 20 $(HANDOFF_CHECK)/$(1)/$(2)_$$*_sdc.log; exit 1; }
+
+# A check that fails leaves its FAIL lines and lets the others run. handoff-check
+# then fails on them, and on any result that holds no PASS line.
+$(HANDOFF_CHECK)/$(1)/$(2)_%.read: $(call handoff_files,$(1),$(2)) $(call handoff_slice_files,$(1),$(2)) \
+  $(HANDOFF_SCRIPTS)/read_check.tcl $(HANDOFF_SCRIPTS)/session_log.py
+	@mkdir -p $$(@D)
+	@$$(call handoff_read_env,$(1),$(2),$$(handoff_corner),$$(handoff_mode)) $(PNR_RUN) $(HANDOFF_SCRIPTS)/read_check.tcl \
+	  > $$(@:.read=.log) 2>&1 || true
+	@python3 $(HANDOFF_SCRIPTS)/session_log.py --log $$(@:.read=.log) --label "$(1) $(2) $$(handoff_corner) $$(handoff_mode)" > $$@ \
+	  || echo "FAIL $(1) $(2) $$(handoff_corner) $$(handoff_mode) log: not scanned" >> $$@
+
+$(HANDOFF_CHECK)/$(1)/$(2).layout: $(HANDOFF)/$(1)/$(2).lef $(HANDOFF)/$(1)/$(2).gds $(HANDOFF_SCRIPTS)/lef_gds.py
+	@mkdir -p $$(@D)
+	@$(GDS_RUN) $(HANDOFF_SCRIPTS)/lef_gds.py --lef $(HANDOFF)/$(1)/$(2).lef --gds $(HANDOFF)/$(1)/$(2).gds \
+	  --tech $(HANDOFF_LAYER_MAP) --label "$(1) $(2)" > $$@ 2>&1 || echo "FAIL $(1) $(2) layout: the check stopped" >> $$@
 endef
 
 # handoff_revision: revision
@@ -103,8 +135,21 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
-.PHONY: handoff handoff-views eco-top-views
+HANDOFF_RESULTS = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
+  $(HANDOFF_CHECK)/$(revision)/$(level).layout $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(HANDOFF_CHECK)/$(revision)/$(level)_$(corner)_$(mode).read))))
+
+.PHONY: handoff handoff-views handoff-check eco-top-views
 eco-top-views: $(ECO_TOP_VIEW_FILES)
 handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest.txt)
 
 handoff: handoff-views
+	$(MAKE) handoff-check
+
+handoff-check: $(HANDOFF_RESULTS)
+	@cat $^ > $(HANDOFF_CHECK)/results.txt
+	@cat $(HANDOFF_CHECK)/results.txt
+	@for result in $^; do grep -q '^PASS' $$result || { echo "FAIL $$result holds no result"; exit 1; }; done
+	@if grep -q '^FAIL' $(HANDOFF_CHECK)/results.txt; then \
+	  echo "handoff-check: $$(grep -c '^FAIL' $(HANDOFF_CHECK)/results.txt) items failed"; exit 1; fi
+	@echo "handoff-check: all $$(grep -c '^PASS' $(HANDOFF_CHECK)/results.txt) items passed"
