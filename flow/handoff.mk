@@ -2,6 +2,7 @@
 HANDOFF = $(BUILD)/handoff
 HANDOFF_SCRIPTS = flow/handoff
 HANDOFF_CHECK = $(HANDOFF)/check
+HANDOFF_FAULT = $(HANDOFF)/fault
 HANDOFF_REVISIONS = base eco
 HANDOFF_LEVELS = $(SLICE) merino_top
 HANDOFF_CORNERS = SS TT FF
@@ -139,7 +140,7 @@ HANDOFF_RESULTS = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HAND
   $(HANDOFF_CHECK)/$(revision)/$(level).layout $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
   $(HANDOFF_CHECK)/$(revision)/$(level)_$(corner)_$(mode).read))))
 
-.PHONY: handoff handoff-views handoff-check eco-top-views
+.PHONY: handoff handoff-views handoff-check handoff-check-fault eco-top-views
 eco-top-views: $(ECO_TOP_VIEW_FILES)
 handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest.txt)
 
@@ -153,3 +154,57 @@ handoff-check: $(HANDOFF_RESULTS)
 	@if grep -q '^FAIL' $(HANDOFF_CHECK)/results.txt; then \
 	  echo "handoff-check: $$(grep -c '^FAIL' $(HANDOFF_CHECK)/results.txt) items failed"; exit 1; fi
 	@echo "handoff-check: all $$(grep -c '^PASS' $(HANDOFF_CHECK)/results.txt) items passed"
+
+# the read check must fail on each of these copies of the base top's views
+HANDOFF_FAULT_ENV = $(call handoff_read_env,base,merino_top,SS,func)
+
+# handoff_expect: fault, item
+define handoff_expect
+	@grep '^FAIL $(1) $(2)' $(HANDOFF_FAULT)/$(1)/result.txt \
+	  || { echo "FAIL fault $(1) was not seen as a failed $(2)"; cat $(HANDOFF_FAULT)/$(1)/result.txt; exit 1; }
+endef
+
+# handoff_read_fault: fault, environment, item
+define handoff_read_fault
+	@mkdir -p $(HANDOFF_FAULT)/$(1)
+	@$(HANDOFF_FAULT_ENV) $(2) CHECK_LABEL=$(1) $(PNR_RUN) $(HANDOFF_SCRIPTS)/read_check.tcl > $(HANDOFF_FAULT)/$(1)/read.log 2>&1 || true
+	@python3 $(HANDOFF_SCRIPTS)/session_log.py --log $(HANDOFF_FAULT)/$(1)/read.log --label $(1) > $(HANDOFF_FAULT)/$(1)/result.txt
+	$(call handoff_expect,$(1),$(3))
+endef
+
+# handoff_file_fault: fault, variable, source file, item
+define handoff_file_fault
+	@mkdir -p $(HANDOFF_FAULT)/$(1)
+	@python3 $(HANDOFF_SCRIPTS)/faults.py --kind $(1) --source $(3) --out $(HANDOFF_FAULT)/$(1)/$(notdir $(3))
+	$(call handoff_read_fault,$(1),$(2)=$(HANDOFF_FAULT)/$(1)/$(notdir $(3)),$(4))
+endef
+
+# handoff_layout_fault: fault, item
+define handoff_layout_fault
+	@mkdir -p $(HANDOFF_FAULT)/$(1)
+	@python3 $(HANDOFF_SCRIPTS)/faults.py --kind $(1) --source $(HANDOFF)/base/merino_top.lef --out $(HANDOFF_FAULT)/$(1)/merino_top.lef
+	@$(GDS_RUN) $(HANDOFF_SCRIPTS)/lef_gds.py --lef $(HANDOFF_FAULT)/$(1)/merino_top.lef --gds $(HANDOFF)/base/merino_top.gds \
+	  --tech $(HANDOFF_LAYER_MAP) --label $(1) > $(HANDOFF_FAULT)/$(1)/result.txt 2>&1 || true
+	$(call handoff_expect,$(1),$(2))
+endef
+
+HANDOFF_FAULT_SDC = $(HANDOFF)/base/merino_top_func.sdc
+
+handoff-check-fault: $(call handoff_files,base,merino_top) $(call handoff_slice_files,base,merino_top) \
+  $(HANDOFF_SCRIPTS)/faults.py $(HANDOFF_SCRIPTS)/read_check.tcl $(HANDOFF_SCRIPTS)/session_log.py $(HANDOFF_SCRIPTS)/lef_gds.py
+	@rm -rf $(HANDOFF_FAULT)
+	$(call handoff_file_fault,sdc-source,SDC,$(HANDOFF_FAULT_SDC),sdc:)
+	$(call handoff_file_fault,sdc-variable,SDC,$(HANDOFF_FAULT_SDC),sdc:)
+	$(call handoff_file_fault,sdc-port,SDC,$(HANDOFF_FAULT_SDC),objects:)
+	$(call handoff_expect,sdc-port,read:)
+	$(call handoff_file_fault,sdc-output,SDC,$(HANDOFF_FAULT_SDC),constraints:)
+	$(call handoff_file_fault,sdc-empty,SDC,$(HANDOFF_FAULT_SDC),paths:)
+	$(call handoff_file_fault,sdc-uncertainty,SDC,$(HANDOFF_FAULT_SDC),slacks:)
+	$(call handoff_read_fault,period,PERIOD=$(ECO_PERIOD),period:)
+	$(call handoff_file_fault,spef-net,SPEF,$(HANDOFF)/base/merino_top_SS.spef,parasitics:)
+	$(call handoff_file_fault,lib-pin,LEVEL_LIB,$(HANDOFF)/base/merino_top_SS.lib,merino_top_SS.lib pins:)
+	$(call handoff_read_fault,netlist-missing,NETLIST=$(HANDOFF_FAULT)/netlist-missing/merino_top.v,session:)
+	$(call handoff_layout_fault,lef-pin,pins:)
+	$(call handoff_layout_fault,lef-size,size:)
+	$(call handoff_layout_fault,lef-drop,counts:)
+	@echo "handoff-check-fault: each of the 13 faults gave its FAIL line"
