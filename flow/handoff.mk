@@ -57,6 +57,10 @@ HANDOFF_SHIFT_PERIOD = 10000
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(2),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
+# The ECO keeps every flop, so both revisions shift through the base's chains.
+HANDOFF_$(SLICE)_CHAINS = $(SLICE_FINAL)/$(SLICE).scan_chains.txt
+HANDOFF_merino_top_CHAINS = $(TOP_FINAL)/merino_top.scan_chains.txt
+
 # The top is timed with the slice's hand-off views of its own revision.
 # handoff_libs: revision, level, corner
 handoff_libs = $(strip $(if $(filter $(SLICE),$(2)),$(call slice_libs,$(3)),$(call top_libs,$(3)) $(HANDOFF)/$(1)/$(SLICE)_$(3).lib))
@@ -83,6 +87,10 @@ handoff_mode = $(word 2,$(subst _, ,$*))
 # handoff_level: revision, level
 define handoff_level
 $(HANDOFF)/$(1)/$(2).gds: $(HANDOFF_$(1)_$(2)_GDS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2).scan_chains.txt: $(HANDOFF_$(2)_CHAINS)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -128,7 +136,8 @@ endef
 
 # handoff_revision: revision
 define handoff_revision
-$(HANDOFF)/$(1)/manifest.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(1),$(level))) $(HANDOFF_SCRIPTS)/manifest.py
+$(HANDOFF)/$(1)/manifest.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(1),$(level)) \
+  $(HANDOFF)/$(1)/$(level).scan_chains.txt) $(HANDOFF_SCRIPTS)/manifest.py
 	python3 $(HANDOFF_SCRIPTS)/manifest.py --folder $(HANDOFF)/$(1) --revision $(1) --levels $(HANDOFF_LEVELS) \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --out $$@
 endef
