@@ -1,6 +1,8 @@
 BUILD ?= build
 THREADS ?= 4
 SIGNOFF ?= signoff
+# --record in a release run renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 include flow/common.mk
 include tools/tools.mk
@@ -71,10 +73,21 @@ pictures: doc/images/top_routed.png doc/images/slice_placed.png
 signoff: signoff-slice signoff-top signoff-eco-slice signoff-eco-top own-checks own-checks-eco reports
 
 signoff-slice: slice-final slice-views
-	$(SIGNOFF) run signoff/merino_slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/merino_slice.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-top: signoff-slice top-final
-	$(SIGNOFF) run signoff/merino_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/merino_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# release bars of every configuration, each run in a folder of its own
+RELEASE_CONFIGS = merino_slice merino_top merino_slice_eco merino_top_eco
+
+.PHONY: signoff-release
+signoff-release:
+	@failed=0; for config in $(RELEASE_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --release -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-release/$$config \
+	    > $(BUILD)/signoff-release-$$config.log 2>&1 || failed=1; \
+	  echo "$$config: $$(tail -n 1 $(BUILD)/signoff-release-$$config.log)"; \
+	done; exit $$failed
 
 own-checks: slice-final slice-views top-final
 	$(MAKE) check-scan-slice check-scan-top check-reset-x check-vt top-flat-timing
