@@ -78,15 +78,19 @@ signoff-slice: slice-final slice-views
 signoff-top: signoff-slice top-final
 	$(SIGNOFF) run signoff/merino_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
-# release bars of every configuration, each run in a folder of its own
+# release bars of every configuration, side by side, each run in a folder of its own
 RELEASE_CONFIGS = merino_slice merino_top merino_slice_eco merino_top_eco
 
 .PHONY: signoff-release
 signoff-release:
+	@mkdir -p $(BUILD)/signoff-release
+	@for config in $(RELEASE_CONFIGS); do \
+	  { $(SIGNOFF) run signoff/$$config.toml --release -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-release/$$config \
+	    > $(BUILD)/signoff-release/$$config.log 2>&1; echo $$? > $(BUILD)/signoff-release/$$config.status; } & \
+	done; wait
 	@failed=0; for config in $(RELEASE_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml --release -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-release/$$config \
-	    > $(BUILD)/signoff-release-$$config.log 2>&1 || failed=1; \
-	  echo "$$config: $$(tail -n 1 $(BUILD)/signoff-release-$$config.log)"; \
+	  echo "$$config: $$(tail -n 1 $(BUILD)/signoff-release/$$config.log)"; \
+	  test "$$(cat $(BUILD)/signoff-release/$$config.status)" = 0 || failed=1; \
 	done; exit $$failed
 
 own-checks: slice-final slice-views top-final

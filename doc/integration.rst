@@ -10,7 +10,7 @@ specification (Merino-RLE specification).
 Ports and pin placement
 -----------------------
 
-Coordinates are from the block's southwest corner, as routed in run so-t7.
+Coordinates are from the block's southwest corner, as routed in run so-t8.
 
 .. list-table::
    :header-rows: 1
@@ -28,44 +28,78 @@ Coordinates are from the block's southwest corner, as routed in run so-t7.
      - over slice p, x = 54.2 + 121.392(p-4) to 116.3 + 121.392(p-4)
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - west
-     - y = 169.1 to 187.5, at the spine
+     - y = 169.1 to 187.5, at the spine (``clk`` at y = 178.76 on M4)
 
 Within a pipeline's span the request pins stand over the west half and the
-response pins over the east half. Each pipeline has 83 signal pins. The supply
-pins, VDD and VSS, are the block's M7 straps.
+response pins over the east half. Each pipeline has 83 signal pins, on M5 over
+the slice. The west pins are on M4.
 
 The 30 x 30 um keep-out at the southwest corner is left for the chip's thermal
 and process monitor. The block has no cell, wire, pin or grid shape in it.
 
-Port timing
------------
+Power
+-----
 
-Every port is constrained as driven by BUFx4_ASAP7_75t_R and loaded with
-10 fF. The budgets are the share of the period that the chip may use outside
-the block.
+The supply pins, VDD and VSS, are the block's M7 straps. They run north to
+south over the whole block, 0.544 um wide, at a pitch of 5.4 um for each net
+(95 straps each), and the chip's grid must join every one of them. Below M7 the
+block has its own grid: M6 straps over each slice, the slices' M5 straps, and
+M1 and M2 rails along the rows.
 
-============================== ========== ============ ============
-port                           outside    at 1,040 ps  at 1,000 ps
-============================== ========== ============ ============
-``req_valid``, ``req_data``    42%        436.8 ps     420 ps
-``req_ready``                  40%        416 ps       400 ps
-``rsp_valid``, ``rsp_data``    45%        468 ps       450 ps
-============================== ========== ============ ============
+The requirements allow 3% static IR drop on each rail. The block takes 2.0% of
+it in the top and 1.0% in each slice, since the two drops add. Sign-off read
+1.16% in the top and 0.32% in the slice with ideal supplies on the pins (runs
+so-t8 and so-s6), so about 1.5% is left for the chip's grid and bumps. These
+figures take the SRAMs' power from the requirements' figures (3 mW for each
+256x64, 5 mW for each 256x128 and 1 mW for each smaller macro) and are
+estimates.
 
-The block ships at 962 MHz (1,040 ps) in the base revision and 1.0 GHz
-(1,000 ps) in the ECO revision. ``rsp_valid`` has no back pressure, so the
-receiver must take one response per cycle on each pipeline.
+Clock
+-----
+
+``clk`` enters on the west edge at the spine and drives one tree, which the
+top balances against the slices' own trees. The figures below are the
+arrival of ``clk`` at the clock pins, counted from the ``clk`` pin, with
+propagated clocks, the SDC's derates and the flow's parasitics, as given by
+``make reports`` on the layouts of runs so-s6 and so-t8.
+
+========================================= ======= ======================== ======================== ==========
+sinks                                     corner  insertion (min to max)   mean                     skew
+========================================= ======= ======================== ======================== ==========
+rising-edge flops, whole block            SS      439.0 to 473.8 ps        456.8 ps                 34.8 ps
+rising-edge flops, whole block            FF      269.1 to 295.8 ps        280.6 ps                 26.7 ps
+all flops, whole block                    SS      439.0 to 485.7 ps        458.6 ps                 46.7 ps
+all flops, whole block                    FF      269.1 to 302.7 ps        281.7 ps                 33.6 ps
+SRAM clock pins (96)                      SS      445.1 to 468.9 ps        459.6 ps                 23.8 ps
+SRAM clock pins (96)                      FF      276.0 to 293.7 ps        285.5 ps                 17.7 ps
+========================================= ======= ======================== ======================== ==========
+
+The falling-edge write-data registers of the slices, counted from the falling
+edge, are the latest sinks, so the skew over all flops exceeds that of the
+rising-edge flops. Within the block the top's own 437 flops see 458.1 to
+469.2 ps at SS and the slices' flops 439.0 to 485.7 ps. The eight slice clock
+pins are reached 204.3 to 214.6 ps after the ``clk`` pin at SS and 132.1 to
+140.5 ps at FF, and each slice adds 237.8 to 267.6 ps at SS (138.4 to 157.4 ps
+at FF) from its own pin. The figures rest on the typical-only SRAM views for
+their loads and are estimates. The 1.0 GHz revision has the same layout and
+the same figures.
 
 Reset
 -----
 
 ``rst_n`` is asynchronous and active low, and is synchronized inside the
-block. It must be sampled low at one rising edge of ``clk`` at least. ``req_ready``
-falls on all pipelines three edges after the synchronizer first samples the
-reset. Requests accepted shortly before reset are discarded without a response,
-and the exact window is given in the interface document (Merino-RLE interface,
-section Reset). After reset no table is live, so software must write each table
-and commit it before its lookups forward.
+block by two register stages. It must be sampled low at one rising edge of
+``clk`` at least. Let t be the first edge at which the first stage samples
+``rst_n`` low. ``req_ready`` falls on all pipelines after edge t+3, and at
+edge t+4 every control register is reset. Requests accepted shortly before
+reset are discarded without a response, and the exact window is given in the
+interface document (Merino-RLE interface, section Reset).
+
+Let u be the first edge at which the first stage samples ``rst_n`` high.
+``req_ready`` rises after edge u+3, and the first request can be accepted at
+edge u+4. Its response is presented 22 cycles after acceptance. After reset no
+table is live, so every lookup misses until software has written each table
+and committed it.
 
 Configuration rate
 ------------------
@@ -74,26 +108,113 @@ Configuration beats enter on pipeline 0. When the last beats of successive
 items (table words and commits) are at least R+1 edges apart, where R is the
 landing delay of the earlier item, pipeline 0 loses no cycle beyond its write
 bubbles. A spacing of 20 edges always meets this rule. Faster traffic is
-written correctly, but ``req_ready[0]`` then stays low while an item waits. The rule and the landing delays are in the
-interface document (Merino-RLE interface, section Configuration rate).
+written correctly, but ``req_ready[0]`` then stays low while an item waits.
+The rule and the landing delays are in the interface document (Merino-RLE
+interface, section Configuration rate).
+
+Port timing
+-----------
+
+Every port is constrained as driven by BUFx4_ASAP7_75t_R and loaded with
+10 fF. The budgets are the share of the period that the chip may use outside
+the block. They count from the mean arrival of ``clk`` at the block's
+registers (about 458 ps after the ``clk`` pin at SS), not from the pin. In the
+hand-off SDC this is written as a ``-reference_pin`` on the clock pin of the
+register nearest that mean. The minimum delay outside is taken as 0 ps for
+every port.
+
+============================== ======= ============ ============ ============
+port                           mode    outside      at 1,040 ps  at 1,000 ps
+============================== ======= ============ ============ ============
+``req_valid``, ``req_data``    func    42%          436.8 ps     420 ps
+``req_ready``                  func    40%          416 ps       400 ps
+``rsp_valid``, ``rsp_data``    func    45%          468 ps       450 ps
+``scan_en``, ``scan_in``       func    10%          104 ps       100 ps
+``scan_out``                   func    10%          104 ps       100 ps
+============================== ======= ============ ============ ============
+
+In mode ``shift`` the clock runs at 10 ns. The request and response ports keep
+their shares (42%, 40% and 45% of 10 ns), ``scan_en`` and ``scan_in`` get 42%
+and ``scan_out`` 45%. ``rst_n`` is asynchronous. Its path to the synchronizer is bounded by one
+mission period (1,040 ps, and 1,000 ps in the ECO revision's ``func``), without
+a hold check.
+
+At 1,040 ps the worst port paths inside the block left 102.6 ps (request
+input, to the parser's chunk gate), 173.1 ps (``req_ready``) and 159.8 ps
+(response) of setup slack, and 79.4, 149.1 and 137.8 ps at 1,000 ps, in flat
+timing at SS on the layouts of runs so-s6 and so-t8. ``rsp_valid`` has no back
+pressure, so the receiver must take one response per cycle on each pipeline.
 
 Scan
 ----
 
-The block has 18 scan chains (``scan_in[17:0]`` to ``scan_out[17:0]``) of mux-D
-flops, two through each slice and two through the top logic. They shift at
-100 MHz with ``scan_en`` at 1. ``scan_en`` must be 0 in mission mode.
+The block has 18 scan chains of mux-D flops, from ``scan_in[n]`` to
+``scan_out[n]``. They shift at 100 MHz with ``scan_en`` at 1, and ``scan_en``
+must be 0 in mission mode. The rising-edge flops are SDFH cells and the
+falling-edge write-data registers SDFL cells, and the falling-edge flops stand
+at the head of their chains. ASAP7's scan flops have only an inverted output,
+so a chain of an odd length inverts.
+
+======= ============ ====== ============ ========== ===========
+chains  through      flops  falling-edge  polarity   shift cycles
+======= ============ ====== ============ ========== ===========
+2p      slice p      1,052  0            true       1,052
+2p+1    slice p      1,051  192          inverted   1,050
+16      top logic    219    0            inverted   219
+17      top logic    218    0            true       218
+======= ============ ====== ============ ========== ===========
+
+The order of every flop in each chain is in the hand-off folder (one file
+for the slice, whose chains repeat in every slice, and one for the top's own
+chains). The shift of every chain was simulated on the routed netlists of
+both revisions (``make own-checks own-checks-eco``).
+
+Keep-out
+--------
+
+The 30 x 30 um keep-out at the block's southwest corner is left for the
+chip's thermal and process monitor. The block has no cell, wire, pin or grid
+shape in it, and the chip may place the monitor and route to it there.
+
+Revisions
+---------
+
+The block ships at 962 MHz (1,040 ps) in the base revision and 1.0 GHz
+(1,000 ps) in the ECO revision. Both have the same layout, netlist and
+parasitics, since the ECO's rounds changed no cell. The ECO revision changes
+the ``func`` period and with it the Liberty views and the ``func`` SDC, whose
+setup uncertainty stays at 31.2 ps. Its GDS, LEF, netlist and SPEF equal the
+base's.
 
 Hand-off views
 --------------
 
-The Makefile builds these views for each revision:
+``make handoff`` builds one folder for each revision, ``build/handoff/base``
+and ``build/handoff/eco``, and reads every view back. Each folder holds, for
+``merino_top`` and for ``merino_slice``:
 
-* GDS and LEF of ``merino_top``
-* Liberty timing views, one for each corner (SS and FF)
-* the gate-level netlist
-* SPEF of the routed block
-* SDC for the modes ``func`` and ``shift``
+* GDS, with the kit's cells merged and the SRAMs as empty cells
+* LEF, with the routing obstructions and the pins
+* the gate-level netlist of the routed layout
+* Liberty timing models at SS, TT and FF, in mode ``func``
+* SPEF named for SS, TT and FF, which are copies of one extraction, since the
+  kit has one set of extraction rules
+* SDC for the modes ``func`` and ``shift``, with every value resolved
+* the scan chain order
+* ``manifest.txt`` with the sha256 and contents of each file
 
-The repository's README gives the make targets and the paths of the views, and
-the sign-off status of each revision.
+The read check times each level in each corner and mode in a plain timing
+session from the netlist, SPEF and SDC of the folder, and holds each Liberty
+model's pins to the netlist's ports and each LEF to its GDS in size and pin
+shapes. The SDC names one register clock pin (the ``-reference_pin`` of the
+port delays), so it applies with the netlist. A chip-level timing run on the
+Liberty models alone must set the port delays from the budgets above.
+
+Estimates
+---------
+
+The SRAMs have typical-only timing views, which every timing figure carries
+with a 10% derate, and their power comes from the requirements' figures. So
+the block's slacks, its Liberty models, the clock figures above, the IR drop
+and the power are estimates. The SRAMs are empty cells in the GDS, so their
+layout is not checked by the block's DRC and LVS.

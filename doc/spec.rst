@@ -11,16 +11,26 @@ document gives the structure that implements it.
 Levels
 ------
 
-===== ============== ===================== =========== ===========================
-level module         instances             layers      planned size
-===== ============== ===================== =========== ===========================
-slice merino_slice   u_slice0 to u_slice7  M1 to M5    20,000 cells, 12 SRAMs
-top   merino_top     1                     M1 to M7    11,000 own cells
-===== ============== ===================== =========== ===========================
+===== ============== ===================== =========== ============================ ==========================
+level module         instances             layers      planned size                 requirements' estimate
+===== ============== ===================== =========== ============================ ==========================
+slice merino_slice   u_slice0 to u_slice7  M1 to M5    7,000 cells, 12 SRAMs        20,000 cells, 12 SRAMs
+top   merino_top     1                     M1 to M7    1,100 own cells              11,000 own cells
+===== ============== ===================== =========== ============================ ==========================
 
-With the slices, the top holds about 171,000 cells and 96 SRAMs. There is one
-clock, ``clk``. Mode ``func`` runs it at 1,040 ps (962 MHz) and mode ``shift``
-at 10 ns with ``scan_en`` held at 1.
+The planned sizes count synthesized cells. The requirements' estimates put the
+block at about 171,000 cells as placed. Trial synthesis gave about 6,800 cells
+a slice with ``CANDIDATES`` at 7, the top of its range, and 1,100 at the top,
+so the block holds about 64,000 cells as placed (about 7,600 a slice and 2,800
+at the top, taps and end caps aside) and 96 SRAMs. The estimates assumed more
+pipeline state than the tables need, about 3,400 flops a slice against the
+2,103 placed, and no logic is added to reach a size. The trials are in the
+size record (Slice size and candidate count). The sign-off limits take twice the
+planned size (14,000 cells a slice and 2,400 at the top), and the synthesized
+netlist may reach 1.5 times that.
+
+There is one clock, ``clk``. Mode ``func`` runs it at 1,040 ps (962 MHz) and
+mode ``shift`` at 10 ns with ``scan_en`` held at 1.
 
 Tables and formats
 ------------------
@@ -50,8 +60,8 @@ A result entry holds ``CANDIDATES`` records of 17 bits, and the parameter
 fit one 128-bit word (7 x 17 = 119 bits). Because each record adds a 64-to-1 eligibility
 multiplexer, 18 register bits at edge 20 and one input to the compare, the
 count moves the slice's size more than any other parameter. It is fixed after
-the first synthesis, at the value that comes nearest the planned 20,000 cells a
-slice. The cell counts that decided it are in the run records.
+the first synthesis, at the value that comes nearest the requirements' estimate
+of 20,000 cells a slice. The cell counts that decided it are in the run records.
 
 Slice ports
 -----------
@@ -237,6 +247,13 @@ Floorplan
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
+.. image:: images/slice_placed.png
+   :width: 240
+   :alt: placed slice, four SRAM columns facing two logic channels
+
+The picture is the placed slice of run so-s6 (111.3 x 167.4 um), drawn by
+``make pictures``.
+
 The slice is placed R0 in the north row of the top, with its outer edge to the
 north, and MX in the south row. Directions here are for R0. Four macro columns
 run from the outer edge towards the inner edge and face two logic channels.
@@ -355,8 +372,9 @@ Clocking
 
 ``clk`` enters on the west edge. Mode ``func`` runs it at 1,040 ps in the base
 revision and 1,000 ps after the ECO, with ``scan_en`` at 0. Mode ``shift`` runs
-it at 10 ns with ``scan_en`` at 1. Setup uncertainty is 3% of the period
-(31.2 ps in ``func``) and hold uncertainty 8 ps.
+it at 10 ns with ``scan_en`` at 1. Setup uncertainty is 31.2 ps in ``func``,
+3% of the base period, in both revisions (see Revisions), and hold uncertainty
+is 8 ps.
 
 Each slice has a clock tree built in the slice's database from its ``clk`` pin.
 The SRAM clock pins are sinks of the register tree, not of a separate macro
@@ -455,7 +473,7 @@ Timing budget
 
 The SRAM views are typical only, so they carry a 10% derate. All figures in
 this section rest on those views and are estimates made before synthesis.
-Measured values, with the run that gave each, stand in the run records.
+Measured values follow the estimates below.
 
 ================================= ========= =========
 quantity                          typical   derated
@@ -467,7 +485,7 @@ SRAM hold                         50 ps     55 ps
 
 At 1,040 ps the setup uncertainty is 31.2 ps. Data must then reach a register
 by 1,008.8 ps less the register's setup, and an SRAM input by 1,040 - 31.2 - 55
-= 953.8 ps. At 1,000 ps the same figures are 970 ps and 915 ps. Paths are
+= 953.8 ps. At 1,000 ps the same figures are 968.8 ps and 913.8 ps. Paths are
 timed with 5% OCV. The path estimates below are arrival times from the
 launching edge.
 
@@ -483,7 +501,41 @@ selection, first cycle                          530 ps       result word to the 
 =============================================== ============ ========================================
 
 Each path leaves room at 1,000 ps for the ECO revision. The longest, the level 7
-first cycle, has about 970 - 660 = 310 ps less the register's setup.
+first cycle, has about 968.8 - 660 = 308.8 ps less the register's setup.
+
+The measured paths below are the worst of each group at SS, from ``make
+reports`` on the routed layouts of runs so-s6 and so-t8 (the ECO revision's
+layouts of runs so-es4 and so-et4 are the same). The delay counts from the
+launching clock pin, or from the port, and includes the SRAM's derated clock to
+output. Timing uses the flow's own extraction, which gave the slice 7.4 ps
+less setup slack than sign-off's. The figures rest on the typical-only SRAM
+views and are estimates.
+
+=============================================== ======== ======== ============ ============
+path                                            estimate measured slack at     slack at
+                                                                  1,040 ps     1,000 ps
+=============================================== ======== ======== ============ ============
+level hop, first cycle, levels 0 to 6 (level 5) 510 ps   801.2 ps +136.3 ps    +96.3 ps
+level hop, first cycle, level 7                 660 ps   830.1 ps +143.2 ps    +103.2 ps
+level hop, second cycle (level 4 to 5)          490 ps   756.0 ps +181.6 ps    +141.6 ps
+root index with its epoch multiplexer           600 ps   754.8 ps +200.3 ps    +160.3 ps
+selection, first cycle                          530 ps   809.4 ps +150.1 ps    +110.1 ps
+write data, falling-edge register to SRAM       \-       299.5 ps +90.3 ps     +70.3 ps
+write data, edge register to falling-edge       \-       172.9 ps +264.4 ps    +244.4 ps
+``cfg_*`` bus, spine register to slice register \-       750.6 ps +171.5 ps    +131.5 ps
+request input (to the parser's chunk gate)      \-       269.5 ps +102.6 ps    +79.4 ps
+request input, to the slice edge register       \-       185.5 ps +181.2 ps    +158.0 ps
+``req_ready`` output                            \-       386.0 ps +173.1 ps    +149.1 ps
+response output                                 \-       322.3 ps +159.8 ps    +137.8 ps
+=============================================== ======== ======== ============ ============
+
+The SRAM paths are 150 to 290 ps longer than their estimates. About 160 ps
+of the second cycle is the hold buffering in front of the next macro's
+address pins. Level 5 has the least slack of the level
+hops, since its capturing registers are clocked about 50 ps before its SRAM.
+The half-cycle write-data path to the SRAMs has the least slack of the slice,
+and the request input to the parser's chunk gates the least of the top. The
+port paths count from the port, so their delay excludes the budget outside.
 
 Port paths go straight to or from registers. The request input is registered
 at the slice edge, and on pipeline 0 also at the split. ``req_ready`` and the
@@ -494,9 +546,9 @@ the output budgets.
 ========================= ================= ======================= =======================
 port                      outside           inside at 1,040 ps      inside at 1,000 ps
 ========================= ================= ======================= =======================
-request input             42% of period     572 ps                  550 ps
-``req_ready`` output      40% of period     592.8 ps                570 ps
-response output           45% of period     540.8 ps                520 ps
+request input             42% of period     572 ps                  548.8 ps
+``req_ready`` output      40% of period     592.8 ps                568.8 ps
+response output           45% of period     540.8 ps                518.8 ps
 ========================= ================= ======================= =======================
 
 The inside figures are the rest of the period less the setup uncertainty. The
@@ -507,9 +559,10 @@ Hold at the SRAM inputs is the main cost in cells. Each input needs about
 55 + 8 = 63 ps beyond its launch at FF, which is four or five BUFx2 cells. The
 falling-edge launch spares the 853 write-data pins of a slice (3,400 to 4,250
 buffers). The 117 address and enable pins (10 on each 256-word macro, 9 on the
-propagation map and 8 on the association map) need about 470 to 590 buffers,
-and with the shift paths the budget is about 1,500 hold cells in each slice's
-20,000.
+propagation map and 8 on the association map) need about 470 to 590 buffers.
+The routed slice holds 1,428 hold buffers among its 9,322 cells (taps and fill
+aside), and the top 217 among its 3,046. The count is an estimate, since it
+rests on the typical-only SRAM views.
 
 Slice timing views for the top are written one corner a session, from an SDC
 without ``set_driving_cell``, and 5 ps of hold margin is kept inside the slice
@@ -519,10 +572,11 @@ Vt use
 ------
 
 Cells are LVT, with RVT where slack allows. SLVT cells are at most 24% of the
-cells of each level in the base revision and 28% after the ECO. In a slice of
-20,000 cells that is about 4,800 and 5,600 cells. The 800 cells of headroom
-exceed the ECO's change limit of about 600 instances, and the change limit
-binds first.
+cells of each level in the base revision and 28% after the ECO. The routed
+slice has 8 SLVT cells of 9,322 (0.1%) and the top none of 3,046, so the
+limits leave about 2,200 and 730 cells of room. The ECO's change limit of 3%
+of the instances (280 in a slice and 91 at the top) is far smaller, and binds
+first.
 
 Revisions
 ---------
@@ -531,13 +585,19 @@ Revisions
 revision   clock     period   setup uncertainty   how it is reached
 ========== ========= ======== =================== =================================================
 base       962 MHz   1,040 ps 31.2 ps             the full flow from RTL to GDS
-ECO        1.0 GHz   1,000 ps 30 ps               timing ECO rounds on the routed base databases
+ECO        1.0 GHz   1,000 ps 31.2 ps             timing ECO rounds on the routed base databases
 ========== ========= ======== =================== =================================================
+
+The constraints apply a setup uncertainty of 31.2 ps in both revisions. At
+1,000 ps, 3% of the period would be 30 ps, but the sign-off limits hold the
+setup uncertainty of ``clk`` in ``func`` at 31.2 ps at least, whatever the
+period, so the ECO's constraints keep the larger figure.
 
 Both revisions ship. The ECO works on the routed slice and top databases of
 the base revision by sizing, Vt swaps and buffer insertion only. Function,
 floorplan, macros, pins and the clock tree stay frozen. At most 3% of each
-level's instances are changed or added, which is about 600 in a slice and about
-330 in the top, and no other instance is moved. There are at most three rounds.
-Each round's WNS, TNS, hold and count of changed instances are recorded in the
-run records.
+level's instances are changed or added, which is 280 in a slice and 91 in the
+top as counted by the ECO round on the routed databases, and no other instance
+is moved. There are at most three rounds. Each round's WNS, TNS, hold and
+count of changed instances are recorded in the ECO record (The 1.0 GHz
+revision).
