@@ -74,8 +74,10 @@ runs of the project's scripts and flow, recorded in the run records.
      - medium
      - The write data is registered on the falling edge in each channel. The
        remaining hold cells (about 1,500 a slice) are budgeted, and the level
-       hop's second cycle carries about 100 ps for them.
-     - the slice's routed run (hold at FF, cell count after hold repair)
+       hop's second cycle carries about 100 ps for them. The routed slice has
+       1,428 hold buffers, and about 160 ps of the second cycle is hold
+       buffering.
+     - run so-s6 (hold +9.2 ps at FF) and the timing budget report
    * - 7
      - With a synchronized reset the ports keep accepting for the
        synchronizer's latency after ``rst_n`` falls, and those requests are

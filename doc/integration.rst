@@ -49,7 +49,8 @@ M1 and M2 rails along the rows.
 The requirements allow 3% static IR drop on each rail. The block takes 2.0% of
 it in the top and 1.0% in each slice, since the two drops add. Sign-off read
 1.16% in the top and 0.32% in the slice with ideal supplies on the pins (runs
-so-t8 and so-s6), so about 1.5% is left for the chip's grid and bumps. These
+so-t8 and so-s6), and 1.18% and 0.33% at 1.0 GHz (runs so-et4 and so-es4), so
+about 1.5% is left for the chip's grid and bumps. These
 figures take the SRAMs' power from the requirements' figures (3 mW for each
 256x64, 5 mW for each 256x128 and 1 mW for each smaller macro) and are
 estimates.

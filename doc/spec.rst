@@ -22,7 +22,9 @@ The planned sizes count synthesized cells. The requirements' estimates put the
 block at about 171,000 cells as placed. Trial synthesis gave about 6,800 cells
 a slice with ``CANDIDATES`` at 7, the top of its range, and 1,100 at the top,
 so the block holds about 64,000 cells as placed (about 7,600 a slice and 2,800
-at the top, taps and end caps aside) and 96 SRAMs. The estimates assumed more
+at the top, taps and end caps aside) and 96 SRAMs. Clock trees and hold
+repair add to that, and the routed block holds 77,622 cells (9,322 a slice and
+3,046 at the top, taps, end caps and fill aside, runs so-s6 and so-t8). The estimates assumed more
 pipeline state than the tables need, about 3,400 flops a slice against the
 2,103 placed, and no logic is added to reach a size. The trials are in the
 size record (Slice size and candidate count). The sign-off limits take twice the
@@ -313,7 +315,9 @@ the outline is 111.3 x 167.4 um, with two channels of about 22 um (runs
 place-6 and the routed slice, see the run records). No cell row stands along
 the north and south edges, so that the rails and their via stacks stay inside
 the die. The rows cover 111.348 x 166.86 um, on which the synthesized cells
-and macros start at 53.2%.
+and macros start at 53.2%. The sign-off limits hold the slice's die area to
+18,450 to 18,825 um2, the outline at 53% as derived here, and it is
+18,639.7 um2 (run so-s6).
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -339,7 +343,8 @@ Slice p and slice p+4 stand at x = 34.128 + 121.392p. The width is
 four slices, three channels of 10.044 um and an east margin of 4.428 um. The
 height is 6.21 + 2 x 167.4 + 10.26 + 6.21 = 357.48 um, from two rows, the
 10.26 um spine and two 6.21 um strips for the port buffers. The die is
-183,774 um2. Channels and the spine are held under the specification's limit
+183,773 um2, under the sign-off limits' goal of 184,000 um2 for this
+rectangle (run so-t8). Channels and the spine are held under the specification's limit
 of 12 um, and the slices stand on a 0.432 um grid so that their pins fall on
 the top's M5 tracks. The plan's first outline of 616 x 356 um assumed a
 137 um slice.
@@ -458,13 +463,14 @@ falling-edge write-data registers. The top has 18 chains.
 =========== ============= ==========================
 chains      through       length
 =========== ============= ==========================
-2p, 2p+1    slice p       about 1,700 flops each
-16, 17      top logic     the top's flops, split in two
+2p, 2p+1    slice p       1,052 and 1,051 flops
+16, 17      top logic     219 and 218 flops
 =========== ============= ==========================
 
 The falling-edge registers stand at the head of their chains. No chain ends on
 the first stage of the reset synchronizer. Shift runs at 100 MHz, and loading a
-slice chain takes about 17 us. ``scan_en`` is held constant by case analysis in
+slice chain takes 1,052 cycles, about 10.5 us. The chain lengths are those of
+the routed layouts, and the integration notes give their polarity. ``scan_en`` is held constant by case analysis in
 both modes and is not timed as a signal. Its port buffer and fanout tree are
 therefore inserted explicitly.
 

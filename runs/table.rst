@@ -48,4 +48,12 @@ so-et3   top          sign-off     +69.6    0        +9.0     0          0      
 drc-s2   top          drc, seed 2  n/a      n/a      n/a      n/a        0         375 windows, PASS
 drc-s3   top          drc, seed 3  n/a      n/a      n/a      n/a        0         375 windows, PASS
 drc-s4   slice        drc, seeds   n/a      n/a      n/a      n/a        0         seeds 2 to 5, PASS
+so-s6    slice        sign-off     +97.7    0        +9.2     0          0         new limits, PASS
+so-t8    top          sign-off     +92.8    0        +9.0     0          0         new limits, PASS
+so-es4   slice        sign-off     +77.7    0        +9.2     0          0         1,000 ps, PASS
+so-et4   top          sign-off     +69.6    0        +9.0     0          0         1,000 ps, PASS
+rel-s6   slice        release      +97.7    0        +9.2     0          0         release bars, PASS
+rel-t8   top          release      +92.8    0        +9.0     0          0         release bars, PASS
+rel-es4  slice        release      +77.7    0        +9.2     0          0         release bars, PASS
+rel-et4  top          release      +69.6    0        +9.0     0          0         release bars, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
