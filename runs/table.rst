@@ -56,5 +56,5 @@ rel-s6   slice        release      +97.7    0        +9.2     0          0      
 rel-t8   top          release      +92.8    0        +9.0     0          0         release bars, PASS
 rel-es4  slice        release      +77.7    0        +9.2     0          0         release bars, PASS
 rel-et4  top          release      +69.6    0        +9.0     0          0         release bars, PASS
-r1.0     both         release 1.0  +92.8    0        +9.0     0          0         fresh clone, all PASS
+r1.0     both         release 1.0  +69.6    0        +9.0     0          0         worst of four, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
