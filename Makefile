@@ -10,6 +10,7 @@ include flow/slice.mk
 include flow/top.mk
 include checks/checks.mk
 include eco/eco.mk
+include eco/grade.mk
 include checks/reports.mk
 include flow/handoff.mk
 

@@ -1,6 +1,6 @@
 # clock and timing-budget reports of the routed layouts
-REPORT_DIR = $(BUILD)/reports
-REPORT_REVISIONS = base eco
+REPORT_DIR ?= $(BUILD)/reports
+REPORT_REVISIONS ?= base eco grade
 
 .PHONY: report-clock report-budget report-clock-fault report-budget-fault
 .PRECIOUS: $(REPORT_DIR)/clock/%.txt $(REPORT_DIR)/budget/%.txt $(REPORT_DIR)/endpoints/%.txt
@@ -8,18 +8,23 @@ REPORT_REVISIONS = base eco
 # layouts of each revision
 REPORT_SLICE_FINAL_base = $(SLICE_FINAL)
 REPORT_SLICE_FINAL_eco = $(ECO_SLICE_FINAL)
+REPORT_SLICE_FINAL_grade ?= $(GRADE_SLICE_FINAL)
 REPORT_TOP_FINAL_base = $(TOP_FINAL)
 REPORT_TOP_FINAL_eco = $(ECO_TOP_FINAL)
+REPORT_TOP_FINAL_grade ?= $(GRADE_TOP_FINAL)
 REPORT_SLICE_VIEWS_base = $(TOP_SLICE_VIEWS)
 REPORT_SLICE_VIEWS_eco = $(ECO_SLICE_VIEWS)
+REPORT_SLICE_VIEWS_grade ?= $(GRADE_SLICE_VIEWS)
 REPORT_SDC_base =
 REPORT_SDC_eco = $(ECO_SDC)
+REPORT_SDC_grade = $(GRADE_SDC)
 # the base constraints take their own period when CLOCK_PERIOD is unset
 REPORT_PERIOD_base = -u CLOCK_PERIOD
 REPORT_PERIOD_eco = CLOCK_PERIOD=$(ECO_PERIOD)
+REPORT_PERIOD_grade = CLOCK_PERIOD=$(GRADE_PERIOD)
 
-REPORT_INPUTS = $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF) $(ECO_SLICE_DEF) $(ECO_TOP_DEF) \
-  $(foreach corner,SS FF,$(TOP_SLICE_VIEWS)/$(SLICE)_$(corner).lib $(ECO_SLICE_VIEWS)/$(SLICE)_$(corner).lib)
+REPORT_INPUTS ?= $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF) $(ECO_SLICE_DEF) $(ECO_TOP_DEF) $(GRADE_SLICE_DEF) $(GRADE_TOP_DEF) \
+  $(foreach corner,SS FF,$(foreach views,$(TOP_SLICE_VIEWS) $(ECO_SLICE_VIEWS) $(GRADE_SLICE_VIEWS),$(views)/$(SLICE)_$(corner).lib))
 
 # inputs of each view: revision, corner
 report_libs_slice = $(call slice_libs,$(2))
@@ -82,7 +87,7 @@ report-clock: $(REPORT_INPUTS)
 # measured timing budget and worst endpoints
 REPORT_BUDGET_SESSIONS = slice_SS flat_SS
 REPORT_ENDPOINT_SESSIONS = slice_SS slice_FF top_SS top_FF
-REPORT_BUDGET_TITLE = worst setup path of each group at SS in ps, path delay from the launching clock pin or port, estimates on the typical-only SRAM views
+REPORT_BUDGET_TITLE = worst setup path of each group at SS in ps, with the group's failing ends and their total slack, the path delay from the launching clock pin or port and its split between cells and wires, estimates on the typical-only SRAM views
 REPORT_ENDPOINT_TITLE = five worst setup endpoints at SS and hold endpoints at FF in ps, estimates on the typical-only SRAM views
 
 $(REPORT_DIR)/budget/%.txt: FORCE

@@ -51,8 +51,32 @@ proc measure {group from through to} {
   }
   set arrival [get_property $worst arrival]
   set launch [launch_time $worst]
+
+  # failing ends of the group and their total
+  set failing [find_timing_paths {*}$options -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 0]
+  set tns 0.0
+  foreach end $failing { set tns [expr {$tns + [get_property $end slack]}] }
+
+  # A step between pins of one instance is a cell's delay, any other a wire's. The
+  # path starts at the launching output, so its clock-to-output time is a cell's too.
+  set points [get_property $worst points]
+  set cell [expr {[get_property [lindex $points 0] arrival] - $launch}]
+  set wire 0.0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    set from [get_property [lindex $points [expr {$index - 1}]] pin]
+    set to [get_property [lindex $points $index] pin]
+    set step [expr {[get_property [lindex $points $index] arrival] - [get_property [lindex $points [expr {$index - 1}]] arrival]}]
+    if {![get_property $from is_port] && ![get_property $to is_port]
+        && [get_full_name [get_property $from instance]] eq [get_full_name [get_property $to instance]]} {
+      set cell [expr {$cell + $step}]
+    } else {
+      set wire [expr {$wire + $step}]
+    }
+  }
   note [format $::columns $::revision $::view $group \
-    [ps [get_property $worst slack]] [ps $arrival] [ps [get_property $worst required]] [ps [expr {$arrival - $launch}]] \
+    [ps [get_property $worst slack]] [llength $failing] [ps $tns] [ps $arrival] [ps [get_property $worst required]] \
+    [ps [expr {$arrival - $launch}]] [ps $cell] [ps $wire] \
     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
 
@@ -64,8 +88,8 @@ proc level_inputs {levels} {
 set result_inputs {u_result.*.u_macro/addr_in* u_result.*.u_macro/ce_in}
 
 if {$::env(PART) eq "groups"} {
-  set columns "%-8s  %-6s  %-44s  %7s  %8s  %8s  %7s  %s  %s"
-  note [format $columns revision view group slack arrival required path startpoint endpoint]
+  set columns "%-8s  %-6s  %-44s  %7s  %7s  %8s  %8s  %8s  %7s  %7s  %7s  %s  %s"
+  note [format $columns revision view group slack failing tns arrival required path cells wires startpoint endpoint]
 }
 
 if {$::env(PART) eq "groups" && $view eq "slice"} {
@@ -104,6 +128,10 @@ if {$::env(PART) eq "groups" && $view eq "slice"} {
   measure "request inputs" {ports {req_valid[*] req_data[*]}} {} {}
   measure "req_ready outputs" {} {} {ports req_ready[*]}
   measure "response outputs" {} {} {ports {rsp_valid[*] rsp_data[*]}}
+
+  # The slices' half-cycle paths lose the common-path credit of the top's tree here.
+  measure "write data, falling-edge register to SRAM" \
+    {registers {u_slice*/u_channel1.* u_slice*/u_channel2.*}} {} {pins u_slice*/*/wd_in*}
 
   # the request inputs that end in a slice
   measure "request inputs, to the slice edge" {ports {req_valid[*] req_data[*]}} {pins {u_slice*/req_valid u_slice*/req_data[*]}} {}

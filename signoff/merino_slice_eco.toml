@@ -55,3 +55,8 @@ load_ff = 10.0
 [[timing.port]]
 name = ["rsp_valid", "rsp_data*", "scan_out*"]
 output_pct = [0.0, 50.0]
+
+# the revision's own period
+[[goal]]
+figure = "period_ns"
+max = 1.000

@@ -85,3 +85,8 @@ input_pct = [0.0, 42.0]
 name = ["rsp_*"]
 modes = ["shift"]
 output_pct = [0.0, 45.0]
+
+# the revision's own period
+[[goal]]
+figure = "period_ns"
+max = 1.000

@@ -1,0 +1,96 @@
+include = "signoff/merino_top.limits.toml"
+name = "merino_top-grade"
+design = "designs/merino_top_grade.json"
+
+# the diagnosis points these at the release 1.0 layouts
+[vars]
+layout = "build/grade/merino_top/final"
+views = "build/grade/merino_slice/abstract"
+
+[files]
+synth = "build/merino_top/synth/merino_top.v"
+def = "$layout/merino_top.def"
+gds = "$layout/merino_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/merino_top_func.sdc", "eco/clock_uncertainty.sdc"]
+vars = { CLOCK_PERIOD = "870" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/merino_top_shift.sdc"]
+
+[[macro]]
+name = "merino_slice"
+lef = "$views/merino_slice.lef"
+gds = "build/grade/merino_slice/final/merino_slice.gds"
+lib = { slow = "$views/merino_slice_SS.lib", typical = "$views/merino_slice_TT.lib", fast = "$views/merino_slice_FF.lib" }
+report = "build/signoff/merino_slice-grade/report.json"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["models/fakeram7_64x21.v"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous and passes the two-stage synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# Rounds change sizes, thresholds and buffers on the release 1.0 layout alone.
+[frozen]
+start = "build/merino_top/final/merino_top.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "outline"]
+
+# scan ports carry no mission data in func
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_pct = [0.0, 42.0]
+output_pct = [0.0, 45.0]
+
+# pipeline ports keep their budgets while the chains shift
+[[timing.port]]
+name = ["req_ready*"]
+modes = ["shift"]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["req_*"]
+modes = ["shift"]
+input_pct = [0.0, 42.0]
+
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["shift"]
+output_pct = [0.0, 45.0]
+
+# the revision's own period
+[[goal]]
+figure = "period_ns"
+max = 0.870
