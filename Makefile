@@ -69,9 +69,10 @@ doc/images/slice_placed.png: $(SLICE_PICTURE)
 .PHONY: pictures
 pictures: doc/images/top_routed.png doc/images/slice_placed.png
 
-# sign-off of both levels and both revisions from a clean checkout
-.PHONY: signoff signoff-slice signoff-top own-checks own-checks-eco reports
-signoff: signoff-slice signoff-top signoff-eco-slice signoff-eco-top own-checks own-checks-eco reports
+# sign-off of both levels and every revision from a clean checkout
+.PHONY: signoff signoff-slice signoff-top own-checks own-checks-eco own-checks-grade reports
+signoff: signoff-slice signoff-top signoff-eco-slice signoff-eco-top signoff-grade-slice signoff-grade-top \
+  own-checks own-checks-eco own-checks-grade reports
 
 signoff-slice: slice-final slice-views
 	$(SIGNOFF) run signoff/merino_slice.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -80,7 +81,7 @@ signoff-top: signoff-slice top-final
 	$(SIGNOFF) run signoff/merino_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # release bars of every configuration, side by side, each run in a folder of its own
-RELEASE_CONFIGS = merino_slice merino_top merino_slice_eco merino_top_eco
+RELEASE_CONFIGS = merino_slice merino_top merino_slice_eco merino_top_eco merino_slice_grade merino_top_grade
 
 .PHONY: signoff-release
 signoff-release:
@@ -97,7 +98,7 @@ signoff-release:
 own-checks: slice-final slice-views top-final
 	$(MAKE) check-scan-slice check-scan-top check-reset-x check-vt top-flat-timing
 
-# clock and timing-budget figures of both revisions
+# clock and timing-budget figures of every revision
 reports: report-clock report-budget
 
 # The ECO keeps every flop and the RTL, so its netlists shift through the base's
@@ -108,3 +109,11 @@ own-checks-eco: eco-top
 	  SCAN_TOP_OUT=$(CHECKS)/eco/scan_top
 	$(MAKE) check-vt VT_SLICE_DEF=$(ECO_SLICE_DEF) VT_TOP_DEF=$(ECO_TOP_DEF) VT_LIMIT=$(ECO_VT_LIMIT) VT_OUT=$(CHECKS)/eco/vt
 	$(MAKE) eco-flat-timing
+
+# The 1.15 GHz revision also keeps every flop, and holds SLVT to the ECO's 28%.
+own-checks-grade: grade-top
+	$(MAKE) check-scan-slice SCAN_SLICE_NETLIST=$(GRADE_SLICE_FINAL)/$(SLICE).v SCAN_SLICE_OUT=$(CHECKS)/grade/scan_slice
+	$(MAKE) check-scan-top SCAN_TOP_NETLISTS="$(GRADE_TOP_FINAL)/merino_top.v $(GRADE_SLICE_VIEWS)/$(SLICE).v" \
+	  SCAN_TOP_OUT=$(CHECKS)/grade/scan_top
+	$(MAKE) check-vt VT_SLICE_DEF=$(GRADE_SLICE_DEF) VT_TOP_DEF=$(GRADE_TOP_DEF) VT_LIMIT=$(GRADE_VT_LIMIT) VT_OUT=$(CHECKS)/grade/vt
+	$(MAKE) grade-flat-timing

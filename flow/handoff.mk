@@ -1,9 +1,9 @@
-# hand-off views of both levels and both revisions
+# hand-off views of both levels and every revision
 HANDOFF = $(BUILD)/handoff
 HANDOFF_SCRIPTS = flow/handoff
 HANDOFF_CHECK = $(HANDOFF)/check
 HANDOFF_FAULT = $(HANDOFF)/fault
-HANDOFF_REVISIONS = base eco
+HANDOFF_REVISIONS = base eco grade
 HANDOFF_LEVELS = $(SLICE) merino_top
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
@@ -38,6 +38,35 @@ $(ECO_TOP_VIEWS)/merino_top.v $(ECO_TOP_VIEWS)/merino_top.spef: $(ECO_TOP_VIEWS)
 	@mkdir -p $(@D)
 	cp $(ECO_TOP_FINAL)/$* $@
 
+# views of the 1.15 GHz top
+GRADE_TOP_VIEWS = $(GRADE_TOP)/views
+GRADE_TOP_VIEWS_SDC = $(GRADE_TOP_VIEWS)/merino_top.sdc
+GRADE_TOP_VIEW_FILES = $(GRADE_TOP_VIEWS)/merino_top.lef $(foreach corner,$(TOP_CORNERS),$(GRADE_TOP_VIEWS)/merino_top_$(corner).lib) \
+  $(GRADE_TOP_VIEWS)/merino_top.v $(GRADE_TOP_VIEWS)/merino_top.spef
+
+$(GRADE_TOP_VIEWS_SDC): $(TOP_VIEWS_SDC) $(GRADE_SDC)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(GRADE_TOP_VIEWS)/merino_top.lef: $(GRADE_TOP_DEF) $(TOP_SCRIPTS)/views_lef.tcl $(SLICE_SCRIPTS)/abstract_clearance.py
+	$(call tool_setting,PNR_ABSTRACT_ARGS)
+	@mkdir -p $(@D) $(GRADE_TOP)/abstract
+	IN=$(GRADE_TOP_FINAL)/merino_top.odb VIEWS_DIR=$(GRADE_TOP)/abstract ABSTRACT_ARGS="$(PNR_ABSTRACT_ARGS)" $(PNR_RUN) $(TOP_SCRIPTS)/views_lef.tcl \
+	  > $(GRADE_TOP)/views_lef.log 2>&1 || { tail -n 40 $(GRADE_TOP)/views_lef.log; exit 1; }
+	$(GDS_RUN) $(SLICE_SCRIPTS)/abstract_clearance.py --lef $(GRADE_TOP)/abstract/merino_top.lef --tech $(TOP_TECH_LEF) \
+	  --out $@ >> $(GRADE_TOP)/views_lef.log 2>&1 || { tail -n 20 $(GRADE_TOP)/views_lef.log; exit 1; }
+	@tail -n 1 $(GRADE_TOP)/views_lef.log
+
+$(GRADE_TOP_VIEWS)/merino_top_%.lib: $(GRADE_TOP_DEF) $(GRADE_TOP_VIEWS_SDC) $(GRADE_SLICE_VIEWS)/$(SLICE)_%.lib $(TOP_SCRIPTS)/views_lib.tcl
+	IN=$(GRADE_TOP_FINAL)/merino_top.odb CORNER_LIBS="$(strip $(call top_libs,$*)) $(GRADE_SLICE_VIEWS)/$(SLICE)_$*.lib" \
+	  VIEWS_SDC=$(GRADE_TOP_VIEWS_SDC) CLOCK_PERIOD=$(GRADE_PERIOD) SPEF=$(GRADE_TOP_FINAL)/merino_top.spef \
+	  PLATFORM_DIR=$(TOP_PLATFORM) VIEWS_DIR=$(GRADE_TOP_VIEWS) VIEWS_CORNER=$* $(PNR_RUN) $(TOP_SCRIPTS)/views_lib.tcl \
+	  > $(GRADE_TOP)/views_$*.log 2>&1 || { tail -n 40 $(GRADE_TOP)/views_$*.log; exit 1; }
+
+$(GRADE_TOP_VIEWS)/merino_top.v $(GRADE_TOP_VIEWS)/merino_top.spef: $(GRADE_TOP_VIEWS)/%: $(GRADE_TOP_DEF)
+	@mkdir -p $(@D)
+	cp $(GRADE_TOP_FINAL)/$* $@
+
 # sources of each revision
 HANDOFF_base_$(SLICE)_GDS = $(SLICE_FINAL_GDS)
 HANDOFF_base_$(SLICE)_VIEWS = $(SLICE_ABSTRACT)
@@ -47,10 +76,15 @@ HANDOFF_eco_$(SLICE)_GDS = $(ECO_SLICE_GDS)
 HANDOFF_eco_$(SLICE)_VIEWS = $(ECO_SLICE_VIEWS)
 HANDOFF_eco_merino_top_GDS = $(ECO_TOP_GDS)
 HANDOFF_eco_merino_top_VIEWS = $(ECO_TOP_VIEWS)
+HANDOFF_grade_$(SLICE)_GDS = $(GRADE_SLICE_GDS)
+HANDOFF_grade_$(SLICE)_VIEWS = $(GRADE_SLICE_VIEWS)
+HANDOFF_grade_merino_top_GDS = $(GRADE_TOP_GDS)
+HANDOFF_grade_merino_top_VIEWS = $(GRADE_TOP_VIEWS)
 
 # clock periods that the read check expects
 HANDOFF_base_PERIOD = 1040
 HANDOFF_eco_PERIOD = $(ECO_PERIOD)
+HANDOFF_grade_PERIOD = $(GRADE_PERIOD)
 HANDOFF_SHIFT_PERIOD = 10000
 
 # handoff_files: revision, level
@@ -68,10 +102,10 @@ handoff_libs = $(strip $(if $(filter $(SLICE),$(2)),$(call slice_libs,$(3)),$(ca
 handoff_lefs = $(if $(filter $(SLICE),$(2)),$(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_SRAM_LEFS),$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(HANDOFF)/$(1)/$(SLICE).lef)
 handoff_slice_files = $(if $(filter $(SLICE),$(2)),,$(HANDOFF)/$(1)/$(SLICE).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(SLICE)_$(corner).lib))
 
-# the ECO revision's func mode runs at its own period, with its uncertainty file
+# the func mode of each later revision runs at its own period, with the uncertainty file
 # handoff_constraints: revision, level, mode
-handoff_constraints = constraints/$(2)_$(3).sdc $(if $(filter eco-func,$(1)-$(3)),$(ECO_SDC))
-handoff_period_env = $(if $(filter eco-func,$(1)-$(2)),CLOCK_PERIOD=$(ECO_PERIOD))
+handoff_constraints = constraints/$(2)_$(3).sdc $(if $(filter eco-func grade-func,$(1)-$(3)),$(ECO_SDC))
+handoff_period_env = $(if $(filter eco-func grade-func,$(1)-$(2)),CLOCK_PERIOD=$(HANDOFF_$(1)_PERIOD))
 handoff_period = $(if $(filter func,$(2)),$(HANDOFF_$(1)_PERIOD),$(HANDOFF_SHIFT_PERIOD))
 
 # handoff_read_env: revision, level, corner, mode
@@ -149,8 +183,9 @@ HANDOFF_RESULTS = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HAND
   $(HANDOFF_CHECK)/$(revision)/$(level).layout $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
   $(HANDOFF_CHECK)/$(revision)/$(level)_$(corner)_$(mode).read))))
 
-.PHONY: handoff handoff-views handoff-check handoff-check-fault eco-top-views
+.PHONY: handoff handoff-views handoff-check handoff-check-fault eco-top-views grade-top-views
 eco-top-views: $(ECO_TOP_VIEW_FILES)
+grade-top-views: $(GRADE_TOP_VIEW_FILES)
 handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest.txt)
 
 handoff: handoff-views
