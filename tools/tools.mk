@@ -34,3 +34,6 @@ PNR_ABSTRACT_ARGS = -bloat_factor 0 -edge_detail 1.0
 # Electrical repair leaves the nets of ports held by case analysis alone unless
 # asked, and scan_en is held in both modes, so its tree needs the option.
 PNR_REPAIR_ARGS = -case_ports
+# Hold repair may move cells to shorten wires unless told not to, and an ECO
+# round moves no start cell.
+PNR_HOLD_REPAIR_ARGS = -skip_cell_moves
