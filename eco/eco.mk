@@ -20,7 +20,7 @@ ECO_SLICE_LAST = $(ECO_SLICE)/round$(ECO_SLICE_ROUNDS)
 ECO_SLICE_ENV = DESIGN_NAME=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) SUMMARY=$(SLICE_SCRIPTS)/summary.tcl \
   SLOW_LIBS="$(call slice_libs,SS)" FAST_LIBS="$(call slice_libs,FF)" \
   SDC_FILES="$(SLICE_FUNC_SDC) $(ECO_SDC)" CLOCK_PERIOD=$(ECO_PERIOD) ECO_DONT_USE="$(SLICE_LAYOUT_DONT_USE) SDF*" \
-  TOP_LAYER=M5 SETUP_MARGIN=$(ECO_SLICE_SETUP_MARGIN) HOLD_MARGIN=5
+  TOP_LAYER=M5 SETUP_MARGIN=$(ECO_SLICE_SETUP_MARGIN) HOLD_MARGIN=5 HOLD_REPAIR_ARGS="$(PNR_HOLD_REPAIR_ARGS)"
 
 $(ECO_SLICE)/round1/$(SLICE).odb: $(SLICE_FINAL_DEF) $(ECO_SCRIPT) $(SLICE_FUNC_SDC) $(ECO_SDC)
 	$(call eco_round,$(ECO_SLICE_ENV),$(SLICE_RESULTS)/6_final.odb,)
@@ -89,7 +89,7 @@ ECO_TOP_ENV = DESIGN_NAME=merino_top PLATFORM_DIR=$(TOP_PLATFORM) SUMMARY=$(TOP_
   SLOW_LIBS="$(TOP_SLOW_LIBS) $(ECO_SLICE_VIEWS)/$(SLICE)_SS.lib" \
   FAST_LIBS="$(TOP_FAST_LIBS) $(ECO_SLICE_VIEWS)/$(SLICE)_FF.lib" \
   SDC_FILES="$(TOP_FUNC_SDC) $(ECO_SDC)" CLOCK_PERIOD=$(ECO_PERIOD) ECO_DONT_USE="$(TOP_LAYOUT_DONT_USE) SDF*" \
-  TOP_LAYER=M7 SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) HOLD_MARGIN=5
+  TOP_LAYER=M7 SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) HOLD_MARGIN=5 HOLD_REPAIR_ARGS="$(PNR_HOLD_REPAIR_ARGS)"
 
 $(ECO_TOP)/round1/merino_top.odb: $(TOP_BUILD)/final.odb $(ECO_TOP_SLICE_LIBS) $(ECO_SCRIPT) $(TOP_FUNC_SDC) $(ECO_SDC)
 	$(call eco_round,$(ECO_TOP_ENV),$(TOP_BUILD)/final.odb,)

@@ -15,7 +15,7 @@ GRADE_SLICE_LAST = $(GRADE_SLICE)/round$(GRADE_SLICE_ROUNDS)
 GRADE_SLICE_ENV = DESIGN_NAME=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) SUMMARY=$(SLICE_SCRIPTS)/summary.tcl \
   SLOW_LIBS="$(call slice_libs,SS)" FAST_LIBS="$(call slice_libs,FF)" \
   SDC_FILES="$(SLICE_FUNC_SDC) $(GRADE_SDC) $(GRADE_SLICE_ROUND_SDC)" CLOCK_PERIOD=$(GRADE_PERIOD) ECO_DONT_USE="$(SLICE_LAYOUT_DONT_USE) SDF*" \
-  TOP_LAYER=M5 HOLD_MARGIN=5
+  TOP_LAYER=M5 HOLD_MARGIN=5 HOLD_REPAIR_ARGS="$(PNR_HOLD_REPAIR_ARGS)"
 
 $(GRADE_SLICE)/round1/$(SLICE).odb: $(SLICE_FINAL_DEF) $(GRADE_SCRIPT) $(SLICE_FUNC_SDC) $(GRADE_SDC) $(GRADE_SLICE_ROUND_SDC)
 	$(call eco_round,$(GRADE_SLICE_ENV) SETUP_MARGIN=$(word 1,$(GRADE_SLICE_MARGINS)),$(SLICE_RESULTS)/6_final.odb,)
@@ -85,7 +85,7 @@ GRADE_TOP_ENV = DESIGN_NAME=merino_top PLATFORM_DIR=$(TOP_PLATFORM) SUMMARY=$(TO
   SLOW_LIBS="$(TOP_SLOW_LIBS) $(GRADE_SLICE_VIEWS)/$(SLICE)_SS.lib" \
   FAST_LIBS="$(TOP_FAST_LIBS) $(GRADE_SLICE_VIEWS)/$(SLICE)_FF.lib" \
   SDC_FILES="$(TOP_FUNC_SDC) $(GRADE_SDC)" CLOCK_PERIOD=$(GRADE_PERIOD) ECO_DONT_USE="$(TOP_LAYOUT_DONT_USE) SDF*" \
-  TOP_LAYER=M7 HOLD_MARGIN=5
+  TOP_LAYER=M7 HOLD_MARGIN=5 HOLD_REPAIR_ARGS="$(PNR_HOLD_REPAIR_ARGS)"
 
 $(GRADE_TOP)/round1/merino_top.odb: $(TOP_BUILD)/final.odb $(GRADE_TOP_SLICE_LIBS) $(GRADE_SCRIPT) $(TOP_FUNC_SDC) $(GRADE_SDC)
 	$(call eco_round,$(GRADE_TOP_ENV) SETUP_MARGIN=$(word 1,$(GRADE_TOP_MARGINS)),$(TOP_BUILD)/final.odb,)

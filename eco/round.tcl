@@ -57,9 +57,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,vt_swa
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
 
 # The hold repair also pads ends that already meet its margin, so it runs only
-# when one misses.
+# when one misses. Like the setup repair, it may move no start cell.
 if {[sta::worst_slack -min] < $::env(HOLD_MARGIN)} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
 }
 
 # changes against the start
