@@ -31,6 +31,22 @@ merino_slice-eco,setup_slack_ns,0.077738
 merino_slice-eco,synth_cells,6811
 merino_slice-eco,timed_endpoints,10476
 merino_slice-eco,wire_length_um,142013
+merino_slice-grade,bench_latency_cycles,22
+merino_slice-grade,bench_lookup_slots_pct,100
+merino_slice-grade,bench_workload_end_ns,5403
+merino_slice-grade,bench_workload_start_ns,1923
+merino_slice-grade,cell_area_um2,1426.08
+merino_slice-grade,core_area_um2,18579.5
+merino_slice-grade,die_area_um2,18639.7
+merino_slice-grade,excepted_endpoints,0
+merino_slice-grade,exceptions,2
+merino_slice-grade,hold_slack_ns,0.009159
+merino_slice-grade,period_ns,0.87
+merino_slice-grade,power_mw,79.1649
+merino_slice-grade,setup_slack_ns,0.010686
+merino_slice-grade,synth_cells,6811
+merino_slice-grade,timed_endpoints,10476
+merino_slice-grade,wire_length_um,142031
 merino_top,bench_latency_cycles,22
 merino_top,bench_lookup_slots_pct,100
 merino_top,bench_workload_end_ns,6458.8
@@ -65,3 +81,20 @@ merino_top-eco,setup_slack_ns,0.069575
 merino_top-eco,synth_cells,1107
 merino_top-eco,timed_endpoints,5460
 merino_top-eco,wire_length_um,100650
+merino_top-grade,bench_latency_cycles,22
+merino_top-grade,bench_lookup_slots_pct,100
+merino_top-grade,bench_workload_end_ns,5403
+merino_top-grade,bench_workload_start_ns,1923
+merino_top-grade,cell_area_um2,382.55
+merino_top-grade,core_area_um2,182833
+merino_top-grade,die_area_um2,183773
+merino_top-grade,excepted_endpoints,4
+merino_top-grade,exceptions,6
+merino_top-grade,hold_slack_ns,0.00932
+merino_top-grade,max_delays_ns,1.91
+merino_top-grade,period_ns,0.87
+merino_top-grade,power_mw,634.343
+merino_top-grade,setup_slack_ns,0.002602
+merino_top-grade,synth_cells,1107
+merino_top-grade,timed_endpoints,5460
+merino_top-grade,wire_length_um,100650

@@ -57,4 +57,9 @@ rel-t8   top          release      +92.8    0        +9.0     0          0      
 rel-es4  slice        release      +77.7    0        +9.2     0          0         release bars, PASS
 rel-et4  top          release      +69.6    0        +9.0     0          0         release bars, PASS
 r1.0     both         release 1.0  +69.6    0        +9.0     0          0         worst of four, PASS
+gd-1     both         diagnosis    -33.7    -2,047   +6.0     0          n/a       870 ps, release 1.0 layouts, flat
+gr-1     both         ECO rounds   -10.1    -141.9   +6.0     0          0         870 ps, flat, half-cycle write data
+gr-2     both         ECO rounds   +3.1     0        +6.0     0          0         870 ps, flat, 81 and 4 cells changed
+so-gs1   slice        sign-off     +10.7    0        +9.2     0          0         870 ps, PASS
+so-gt1   top          sign-off     +2.6     0        +9.3     0          0         870 ps, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
