@@ -49,8 +49,11 @@ M1 and M2 rails along the rows.
 The requirements allow 3% static IR drop on each rail. The block takes 2.0% of
 it in the top and 1.0% in each slice, since the two drops add. Sign-off read
 1.16% in the top and 0.32% in the slice with ideal supplies on the pins (runs
-so-t8 and so-s6), and 1.18% and 0.33% at 1.0 GHz (runs so-et4 and so-es4), so
-about 1.5% is left for the chip's grid and bumps. These
+so-t8 and so-s6), 1.18% and 0.33% at 1.0 GHz (runs so-et4 and so-es4), and
+1.27% and 0.37% at 1.15 GHz (runs so-gt1 and so-gs1), so at least 1.3% is left
+for the chip's grid and bumps. At 870 ps the block draws 634.3 mW on the
+testbench's sustained workload (run so-gt1), of which the SRAMs' figures make
+up most. These
 figures take the SRAMs' power from the requirements' figures (3 mW for each
 256x64, 5 mW for each 256x128 and 1 mW for each smaller macro) and are
 estimates.
@@ -83,7 +86,8 @@ pins are reached 204.3 to 214.6 ps after the ``clk`` pin at SS and 132.1 to
 140.5 ps at FF, and each slice adds 237.8 to 267.6 ps at SS (138.4 to 157.4 ps
 at FF) from its own pin. The figures rest on the typical-only SRAM views for
 their loads and are estimates. The 1.0 GHz revision has the same layout and
-the same figures.
+the same figures. The 1.15 GHz revision keeps the clock tree, and its figures
+lie within 0.2 ps of these.
 
 Reset
 -----
@@ -124,26 +128,27 @@ hand-off SDC this is written as a ``-reference_pin`` on the clock pin of the
 register nearest that mean. The minimum delay outside is taken as 0 ps for
 every port.
 
-============================== ======= ============ ============ ============
-port                           mode    outside      at 1,040 ps  at 1,000 ps
-============================== ======= ============ ============ ============
-``req_valid``, ``req_data``    func    42%          436.8 ps     420 ps
-``req_ready``                  func    40%          416 ps       400 ps
-``rsp_valid``, ``rsp_data``    func    45%          468 ps       450 ps
-``scan_en``, ``scan_in``       func    10%          104 ps       100 ps
-``scan_out``                   func    10%          104 ps       100 ps
-============================== ======= ============ ============ ============
+============================== ======= ============ ============ ============ ============
+port                           mode    outside      at 1,040 ps  at 1,000 ps  at 870 ps
+============================== ======= ============ ============ ============ ============
+``req_valid``, ``req_data``    func    42%          436.8 ps     420 ps       365.4 ps
+``req_ready``                  func    40%          416 ps       400 ps       348 ps
+``rsp_valid``, ``rsp_data``    func    45%          468 ps       450 ps       391.5 ps
+``scan_en``, ``scan_in``       func    10%          104 ps       100 ps       87 ps
+``scan_out``                   func    10%          104 ps       100 ps       87 ps
+============================== ======= ============ ============ ============ ============
 
 In mode ``shift`` the clock runs at 10 ns. The request and response ports keep
 their shares (42%, 40% and 45% of 10 ns), ``scan_en`` and ``scan_in`` get 42%
 and ``scan_out`` 45%. ``rst_n`` is asynchronous. Its path to the synchronizer is bounded by one
-mission period (1,040 ps, and 1,000 ps in the ECO revision's ``func``), without
-a hold check.
+mission period (1,040 ps, 1,000 ps and 870 ps in the ``func`` mode of the three
+revisions), without a hold check.
 
 At 1,040 ps the worst port paths inside the block left 102.6 ps (request
 input, to the parser's chunk gate), 173.1 ps (``req_ready``) and 159.8 ps
 (response) of setup slack, and 79.4, 149.1 and 137.8 ps at 1,000 ps, in flat
-timing at SS on the layouts of runs so-s6 and so-t8. ``rsp_valid`` has no back
+timing at SS on the layouts of runs so-s6 and so-t8. On the 1.15 GHz layouts
+(runs so-gs1 and so-gt1) they left 23.3, 55.0 and 62.2 ps at 870 ps. ``rsp_valid`` has no back
 pressure, so the receiver must take one response per cycle on each pipeline.
 
 Scan
@@ -168,7 +173,7 @@ chains  through      flops  falling-edge  polarity   shift cycles
 The order of every flop in each chain is in the hand-off folder (one file
 for the slice, whose chains repeat in every slice, and one for the top's own
 chains). The shift of every chain was simulated on the routed netlists of
-both revisions (``make own-checks own-checks-eco``).
+every revision (``make own-checks own-checks-eco own-checks-grade``).
 
 Keep-out
 --------
@@ -180,18 +185,22 @@ shape in it, and the chip may place the monitor and route to it there.
 Revisions
 ---------
 
-The block ships at 962 MHz (1,040 ps) in the base revision and 1.0 GHz
-(1,000 ps) in the ECO revision. Both have the same layout, netlist and
-parasitics, since the ECO's rounds changed no cell. The ECO revision changes
-the ``func`` period and with it the Liberty views and the ``func`` SDC, whose
-setup uncertainty stays at 31.2 ps. Its GDS, LEF, netlist and SPEF equal the
-base's.
+The block ships in three revisions: 962 MHz (1,040 ps) in the base revision,
+1.0 GHz (1,000 ps) in the ECO revision and 1.15 GHz (870 ps) in the grade
+revision. The ECO revision has the base's layout, netlist and parasitics,
+since its rounds changed no cell, and changes only the ``func`` period and
+with it the Liberty views and the ``func`` SDC. The grade revision has its own
+layouts. Its rounds swapped 81 cells of each slice and 4 of the top to other
+thresholds or sizes, with no cell moved and no pin, macro or clock tree
+changed, so its LEF pins and outline equal the base's and its GDS, netlist,
+SPEF and Liberty views are its own. The setup uncertainty of ``func`` stays at
+31.2 ps in every revision.
 
 Hand-off views
 --------------
 
-``make handoff`` builds one folder for each revision, ``build/handoff/base``
-and ``build/handoff/eco``, and reads every view back. Each folder holds, for
+``make handoff`` builds one folder for each revision, ``build/handoff/base``,
+``build/handoff/eco`` and ``build/handoff/grade``, and reads every view back. Each folder holds, for
 ``merino_top`` and for ``merino_slice``:
 
 * GDS, with the kit's cells merged and the SRAMs as empty cells

@@ -376,9 +376,10 @@ Clocking
 --------
 
 ``clk`` enters on the west edge. Mode ``func`` runs it at 1,040 ps in the base
-revision and 1,000 ps after the ECO, with ``scan_en`` at 0. Mode ``shift`` runs
+revision, 1,000 ps in the 1.0 GHz revision and 870 ps in the 1.15 GHz
+revision, with ``scan_en`` at 0. Mode ``shift`` runs
 it at 10 ns with ``scan_en`` at 1. Setup uncertainty is 31.2 ps in ``func``,
-3% of the base period, in both revisions (see Revisions), and hold uncertainty
+3% of the base period, in every revision (see Revisions), and hold uncertainty
 is 8 ps.
 
 Each slice has a clock tree built in the slice's database from its ``clk`` pin.
@@ -397,8 +398,8 @@ beat. The enable of a gate in front of reset registers is given under Reset.
 
 The write-data registers of the channels are the only falling-edge registers.
 The path from the slice edge register to them and the path from them to the
-macros' write-data pins are half-cycle paths of 520 ps (500 ps after the ECO),
-timed as ordinary paths without exceptions.
+macros' write-data pins are half-cycle paths of 520 ps (500 ps and 435 ps in
+the later revisions), timed as ordinary paths without exceptions.
 
 Reset
 -----
@@ -491,7 +492,8 @@ SRAM hold                         50 ps     55 ps
 
 At 1,040 ps the setup uncertainty is 31.2 ps. Data must then reach a register
 by 1,008.8 ps less the register's setup, and an SRAM input by 1,040 - 31.2 - 55
-= 953.8 ps. At 1,000 ps the same figures are 968.8 ps and 913.8 ps. Paths are
+= 953.8 ps. At 1,000 ps the same figures are 968.8 ps and 913.8 ps, and at
+870 ps 838.8 ps and 783.8 ps. Paths are
 timed with 5% OCV. The path estimates below are arrival times from the
 launching edge.
 
@@ -510,30 +512,34 @@ Each path leaves room at 1,000 ps for the ECO revision. The longest, the level 7
 first cycle, has about 968.8 - 660 = 308.8 ps less the register's setup.
 
 The measured paths below are the worst of each group at SS, from ``make
-reports`` on the routed layouts of runs so-s6 and so-t8 (the ECO revision's
-layouts of runs so-es4 and so-et4 are the same). The delay counts from the
-launching clock pin, or from the port, and includes the SRAM's derated clock to
-output. Timing uses the flow's own extraction, which gave the slice 7.4 ps
-less setup slack than sign-off's. The figures rest on the typical-only SRAM
+reports`` on the routed layouts of runs so-s6 and so-t8 (the 1.0 GHz
+revision's layouts of runs so-es4 and so-et4 are the same). The delay counts
+from the launching clock pin, or from the port, and includes the SRAM's
+derated clock to output. The last column is the slack on the 1.15 GHz
+revision's own layouts (runs so-gs1 and so-gt1), whose rounds shortened the
+groups that missed at 870 ps. Timing uses the flow's own extraction, which
+gave the slice 7.4 ps less setup slack than sign-off's. The port paths and
+the ``cfg_*`` bus are timed flat. The figures rest on the typical-only SRAM
 views and are estimates.
 
-=============================================== ======== ======== ============ ============
-path                                            estimate measured slack at     slack at
-                                                                  1,040 ps     1,000 ps
-=============================================== ======== ======== ============ ============
-level hop, first cycle, levels 0 to 6 (level 5) 510 ps   801.2 ps +136.3 ps    +96.3 ps
-level hop, first cycle, level 7                 660 ps   830.1 ps +143.2 ps    +103.2 ps
-level hop, second cycle (level 4 to 5)          490 ps   756.0 ps +181.6 ps    +141.6 ps
-root index with its epoch multiplexer           600 ps   754.8 ps +200.3 ps    +160.3 ps
-selection, first cycle                          530 ps   809.4 ps +150.1 ps    +110.1 ps
-write data, falling-edge register to SRAM       \-       299.5 ps +90.3 ps     +70.3 ps
-write data, edge register to falling-edge       \-       172.9 ps +264.4 ps    +244.4 ps
-``cfg_*`` bus, spine register to slice register \-       750.6 ps +171.5 ps    +131.5 ps
-request input (to the parser's chunk gate)      \-       269.5 ps +102.6 ps    +79.4 ps
-request input, to the slice edge register       \-       185.5 ps +181.2 ps    +158.0 ps
-``req_ready`` output                            \-       386.0 ps +173.1 ps    +149.1 ps
-response output                                 \-       322.3 ps +159.8 ps    +137.8 ps
-=============================================== ======== ======== ============ ============
+=============================================== ======== ======== ========== ========== ==========
+path                                            estimate measured slack at   slack at   slack at
+                                                                  1,040 ps   1,000 ps   870 ps
+=============================================== ======== ======== ========== ========== ==========
+level hop, first cycle, levels 0 to 6 (level 5) 510 ps   801.2 ps +136.3 ps  +96.3 ps   +11.7 ps
+level hop, first cycle, level 7                 660 ps   830.1 ps +143.2 ps  +103.2 ps  +11.2 ps
+level hop, second cycle (level 4 to 5)          490 ps   756.0 ps +181.6 ps  +141.6 ps  +11.5 ps
+root index with its epoch multiplexer           600 ps   754.8 ps +200.3 ps  +160.3 ps  +30.3 ps
+selection, first cycle                          530 ps   809.4 ps +150.1 ps  +110.1 ps  +3.1 ps
+write data, falling-edge register to SRAM       \-       299.5 ps +90.3 ps   +70.3 ps   +20.6 ps
+write data to SRAM, flat                        \-       299.5 ps +75.0 ps   +55.0 ps   +5.3 ps
+write data, edge register to falling-edge       \-       172.9 ps +264.4 ps  +244.4 ps  +179.4 ps
+``cfg_*`` bus, spine register to slice register \-       750.6 ps +171.5 ps  +131.5 ps  +5.2 ps
+request input (to the parser's chunk gate)      \-       269.5 ps +102.6 ps  +79.4 ps   +23.3 ps
+request input, to the slice edge register       \-       185.5 ps +181.2 ps  +158.0 ps  +81.4 ps
+``req_ready`` output                            \-       386.0 ps +173.1 ps  +149.1 ps  +55.0 ps
+response output                                 \-       322.3 ps +159.8 ps  +137.8 ps  +62.2 ps
+=============================================== ======== ======== ========== ========== ==========
 
 The SRAM paths are 150 to 290 ps longer than their estimates. About 160 ps
 of the second cycle is the hold buffering in front of the next macro's
@@ -543,19 +549,28 @@ The half-cycle write-data path to the SRAMs has the least slack of the slice,
 and the request input to the parser's chunk gates the least of the top. The
 port paths count from the port, so their delay excludes the budget outside.
 
+At 870 ps the release 1.0 layouts missed in the first cycle of levels 1, 2,
+3, 5 and 7 (by up to 33.7 ps), in the selection's first cycle (19.9 ps) and,
+flat only, in the half-cycle write data (10.0 ps). Cells carry over 98% of
+those paths, so the 1.15 GHz rounds swapped their cells from RVT to LVT rather
+than resize wires' drivers. The selection's first cycle then has the least
+slack of the slice, and the ``cfg_*`` bus the least across the slice edge.
+The record of the rounds gives the groups before and after.
+
 Port paths go straight to or from registers. The request input is registered
 at the slice edge, and on pipeline 0 also at the split. ``req_ready`` and the
 response leave from registers, and the guard of pipeline 0 adds one gate to
 ``req_ready[0]``. The launching register's clock insertion delay counts against
 the output budgets.
 
-========================= ================= ======================= =======================
-port                      outside           inside at 1,040 ps      inside at 1,000 ps
-========================= ================= ======================= =======================
-request input             42% of period     572 ps                  548.8 ps
-``req_ready`` output      40% of period     592.8 ps                568.8 ps
-response output           45% of period     540.8 ps                518.8 ps
-========================= ================= ======================= =======================
+========================= ============= ============= ============= =============
+port                      outside       inside at     inside at     inside at
+                                        1,040 ps      1,000 ps      870 ps
+========================= ============= ============= ============= =============
+request input             42% of period 572 ps        548.8 ps      473.4 ps
+``req_ready`` output      40% of period 592.8 ps      568.8 ps      490.8 ps
+response output           45% of period 540.8 ps      518.8 ps      447.3 ps
+========================= ============= ============= ============= =============
 
 The inside figures are the rest of the period less the setup uncertainty. The
 ``cfg_*`` bus has one cycle from the spine register in the west strip to the
@@ -578,11 +593,12 @@ Vt use
 ------
 
 Cells are LVT, with RVT where slack allows. SLVT cells are at most 24% of the
-cells of each level in the base revision and 28% after the ECO. The routed
+cells of each level in the base revision and 28% in the later revisions. The routed
 slice has 8 SLVT cells of 9,322 (0.1%) and the top none of 3,046, so the
 limits leave about 2,200 and 730 cells of room. The ECO's change limit of 3%
 of the instances (280 in a slice and 91 at the top) is far smaller, and binds
-first.
+first. The 1.15 GHz rounds swapped cells from RVT to LVT, and the slice then
+has 11 SLVT cells (0.1%) and the top still none.
 
 Revisions
 ---------
@@ -592,18 +608,27 @@ revision   clock     period   setup uncertainty   how it is reached
 ========== ========= ======== =================== =================================================
 base       962 MHz   1,040 ps 31.2 ps             the full flow from RTL to GDS
 ECO        1.0 GHz   1,000 ps 31.2 ps             timing ECO rounds on the routed base databases
+grade      1.15 GHz  870 ps   31.2 ps             timing ECO rounds on the routed base databases
 ========== ========= ======== =================== =================================================
 
-The constraints apply a setup uncertainty of 31.2 ps in both revisions. At
+The configurations of the two later revisions are ``merino_slice-eco`` and
+``merino_top-eco``, and ``merino_slice-grade`` and ``merino_top-grade``. Each
+states its period as a goal. The port budgets of every revision are the same
+shares of its own period.
+
+The constraints apply a setup uncertainty of 31.2 ps in every revision. At
 1,000 ps, 3% of the period would be 30 ps, but the sign-off limits hold the
 setup uncertainty of ``clk`` in ``func`` at 31.2 ps at least, whatever the
-period, so the ECO's constraints keep the larger figure.
+period, so the later revisions' constraints keep the larger figure.
 
-Both revisions ship. The ECO works on the routed slice and top databases of
-the base revision by sizing, Vt swaps and buffer insertion only. Function,
-floorplan, macros, pins and the clock tree stay frozen. At most 3% of each
-level's instances are changed or added, which is 280 in a slice and 91 in the
-top as counted by the ECO round on the routed databases, and no other instance
-is moved. There are at most three rounds. Each round's WNS, TNS, hold and
-count of changed instances are recorded in the ECO record (The 1.0 GHz
-revision).
+All three revisions ship. Each later revision works on the routed slice and
+top databases of the base revision by sizing, Vt swaps and buffer insertion
+only. Function, floorplan, macros, pins and the clock tree stay frozen. At
+most 3% of each level's instances are changed or added, which is 280 in a
+slice and 91 in the top as counted by the ECO round on the routed databases,
+and no other instance is moved. There are at most three rounds. Each round's
+WNS, TNS, hold and count of changed instances are recorded in the run records
+(The 1.0 GHz revision, and The 1.15 GHz revision). The 1.0 GHz rounds changed
+no cell. The 1.15 GHz rounds changed 81 cells of the slice and 4 of the top,
+and the slice rounds time the half-cycle paths with 20 ps more uncertainty,
+which flat timing loses in the top's tree.

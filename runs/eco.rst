@@ -38,3 +38,5 @@ the round resized 16 cells and rerouted 43 nets in the slice (WNS +62.6 to
 +90.2 ps at that time, no DRC marker) and resized 9 cells at the top. Those
 copies were not signed off. Buffers for setup and the hold repair were never
 exercised, on either kind of database.
+The 1.15 GHz revision's rounds ran them on the real databases (see its
+record).
