@@ -16,18 +16,29 @@ Each round's repair is steered to the failing ends by its setup margin.
 ``repair_timing`` works only on ends under that margin, so a round spends
 the cap on no path that already meets it. The margins are 0 ps in round 1 and
 3 ps (slice) and 5 ps (top) in round 2, since the flow's parasitics read the
-slice 6.4 ps worse than sign-off and the top 1 to 2 ps better.
+slice 6.4 ps worse than sign-off and the top 2 to 3 ps better.
 
 Attempt gr-1
 ------------
 
 The first attempt ran the slice rounds on the revision's constraints alone.
-Slice round 1 swapped 62 cells from RVT to LVT in the SRAM-output cones and
-resized one, for WNS -0.1 ps on the flow's parasitics, and round 2 swapped 17
+Slice round 1 changed 62 cells, nearly all from RVT to LVT in the
+SRAM-output cones, for WNS -0.1 ps on the flow's parasitics, and round 2 swapped 17
 more (+3.0 ps, 79 of the cap of 280). The top's round 1 resized one input
 buffer (+1.4 ps), and round 2, at a 5 ps margin, resized 17 cells and added
-4 buffers on the ``cfg_*`` spine (+18.9 ps, 22 of 91). Flat timing then
-failed at -10.1 ps, TNS -141.9 ps:
+4 buffers on the ``cfg_*`` spine (+18.9 ps, 22 of 91).
+
+====== ===== ========== ======== ======================= ================================ =======
+level  round WNS (SS)   TNS      worst hold              changed, since release 1.0       SLVT
+====== ===== ========== ======== ======================= ================================ =======
+slice  1     -0.1 ps    -0.1 ps  +9.3 ps FF              62 (62 resized)                  0.1%
+slice  2     +3.0 ps    0        +9.3 ps FF              79 of 9,334 (0.85%, cap 280)     0.1%
+top    1     +1.4 ps    0        +8.3 ps FF              1 (1 resized)                    0%
+top    2     +18.9 ps   0        +8.3 ps FF              22 of 3,054 (17 resized, 4       0%
+                                                         added; 0.72%, cap 91)
+====== ===== ========== ======== ======================= ================================ =======
+
+Flat timing then failed at -10.1 ps, TNS -141.9 ps:
 
 ::
 
@@ -62,8 +73,7 @@ include the 20 ps half-cycle term. Of the slice's 81 changed cells, 46 are
 in the selection's compare, 28 in the result offset cones of levels 1 to 7,
 and 7 drive the half-cycle write data. All were threshold swaps, mostly RVT
 to LVT, bar one size step, so no start cell moved. The rounds rerouted 250
-nets in the slice and 14 at the top. The
-top changed an input buffer, two AND gates of the parser's clock-gate
+nets in the slice and 14 at the top. The top changed an input buffer, two AND gates of the parser's clock-gate
 enables and one buffer on the spine.
 
 What the rounds exercised

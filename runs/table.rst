@@ -62,4 +62,8 @@ gr-1     both         ECO rounds   -10.1    -141.9   +6.0     0          0      
 gr-2     both         ECO rounds   +3.1     0        +6.0     0          0         870 ps, flat, 81 and 4 cells changed
 so-gs1   slice        sign-off     +10.7    0        +9.2     0          0         870 ps, PASS
 so-gt1   top          sign-off     +2.6     0        +9.3     0          0         870 ps, PASS
+rel-gs1  slice        release      +10.7    0        +9.2     0          0         release bars, PASS
+rel-gt1  top          release      +2.6     0        +9.3     0          0         release bars, PASS
+drc-gs   slice        drc, seeds   n/a      n/a      n/a      n/a        0         870 ps, seeds 2 to 5, PASS
+drc-gt   top          drc, seeds   n/a      n/a      n/a      n/a        0         870 ps, seeds 2 and 3, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
