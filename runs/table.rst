@@ -66,4 +66,5 @@ rel-gs1  slice        release      +10.7    0        +9.2     0          0      
 rel-gt1  top          release      +2.6     0        +9.3     0          0         release bars, PASS
 drc-gs   slice        drc, seeds   n/a      n/a      n/a      n/a        0         870 ps, seeds 2 to 5, PASS
 drc-gt   top          drc, seeds   n/a      n/a      n/a      n/a        0         870 ps, seeds 2 and 3, PASS
+r1.1     both         release 1.1  +2.6     0        +9.0     0          0         worst of six, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
