@@ -31,3 +31,20 @@ slice-equivalence: slice-ci-place
 	  $(SLICE_EQUIVALENCE_JOB) > $(SLICE_EQUIVALENCE)/job.yaml
 	cd "$$(realpath -e $(SLICE_EQUIVALENCE))" && { $(EQCHECK_RUN) job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h Verdict eqcheck.out || tail -n 20 eqcheck.out; exit $$status; }
+
+# patched slices against the changed rtl
+# equivalence_run: folder, netlist, rtl files, expected exit status if not 0
+define equivalence_run
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@test -n "$(3)"
+	tclsh tools/remove_ports.tcl $(2) $(1)/in/netlist.v $(SLICE_EQUIVALENCE_REMOVED_PORTS)
+	$(SYNTH) ref --top $(SLICE) --threads $(THREADS) $(addprefix --lib ,$(call slice_libs,SS)) \
+	  $(addprefix --remove-port ,$(SLICE_EQUIVALENCE_REMOVED_PORTS)) \
+	  --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1 \
+	  || { tail -n 20 $(1)/reference.log; exit 1; }
+	@sed -e "s|@LIBRARIES@|$(SLICE_EQUIVALENCE_LIBRARIES)|" -e "s|@THREADS@|$(THREADS)|" \
+	  $(SLICE_EQUIVALENCE_JOB) > $(1)/job.yaml
+	cd "$$(realpath -e $(1))" && { $(EQCHECK_RUN) job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -h Verdict eqcheck.out || tail -n 20 eqcheck.out; test $$status -eq $(or $(4),0); }
+endef
