@@ -144,3 +144,99 @@ Points left to the design, and where each is handled:
 * The depth of the payload queue is derived so that no beat accepted while
   ``req_ready[0]`` is high is lost (row 8, and Merino-RLE interface,
   Configuration rate).
+
+Functional ECO of selection rule 2
+----------------------------------
+
+The change of selection rule 2 in release 1.2 (blackhole before static at
+equal length), and its patch into the routed slice of every revision, were
+reviewed in one round by reading the interface, the selection RTL, the ECO
+scripts, the configurations and the records of release 1.1. The rows keep the
+numbers 8 to 12 of that review and are cited as ECO rows 8 to 12, to tell
+them from row 8 of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 34 14
+
+   * - row
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - test or run
+   * - change
+     - Rule 2 ranked static and blackhole records equally. A table that holds
+       both for one prefix forwarded or dropped by the origin classes and the
+       order of the records.
+     - \-
+     - Rule 2 becomes blackhole before static, and static before propagated.
+       The blackhole bit, already registered at edge 20, joins the key below
+       the static or blackhole bit. The change is patched into the routed
+       slices of release 1.1 as a functional ECO, since the RTL is frozen,
+       and the revisions of release 1.1 keep the earlier rule.
+     - ``+test=select`` and the random runs with the new cases, in runs
+       so-bs1 to so-bgt1, and the release 1.1 RTL under the new rule, which
+       fails the new cases (run tb-r11)
+   * - 8
+     - The patched tops were to stay as released, with their frozen tables
+       started from the released layout. The frozen check refuses a start
+       that equals the final layout, so all three patched tops would fail it.
+     - high
+     - Each patched top's frozen table starts from the released top netlist
+       and keeps ports, netlist, logic and the clock tree, as the 1.0 GHz
+       top's does.
+     - frozen in runs so-bt1, so-bet1 and so-bgt1
+   * - 9
+     - The top GDS contains the slice GDS. Kept as released, the top GDS that
+       the chip is built from would carry eight slices with the earlier rule.
+     - high
+     - Each patched revision merges its own top GDS from its patched slice
+       GDS, in its own build folder. The released top GDS still rebuilds
+       byte-identical.
+     - drc and lvs in runs so-bt1, so-bet1 and so-bgt1, and the sha256 of the
+       rebuilt release 1.1 top GDS against release 1.1 (release 1.2 record)
+   * - 10
+     - The plan asked sign-off's rtl check, too, to leave no compare point
+       undecided. That check already leaves 5 of 7,319 slice points to random
+       cycles outside the patch, so every patched slice would fail.
+     - medium
+     - Every point must be proved by the equivalence check and by sign-off's
+       equiv. The rtl check may leave only the points that it left in release
+       1.1, and no winner register.
+     - the equivalence check of each patched slice, equiv in runs so-bs1,
+       so-bes1 and so-bgs1, and the undecided points of their rtl check
+       against release 1.1
+   * - 11
+     - Only the nets with changed pins were to be rerouted. The router also
+       moves the wires of neighbouring nets, and the worst flat path at 870 ps
+       (+3.1 ps) ends at the selection's registers, beside the patch.
+     - medium
+     - Only the patch's nets have their wires removed. The patch record
+       compares sign-off's ``nets_rerouted`` with the patch's list, and
+       sign-off times the result.
+     - ``nets_rerouted`` against the patch's list (runs pb-1, pg-1 and
+       so-bgs1), and flat timing at 870 ps on the patched 1.15 GHz layouts
+       (+3.0 ps setup, +6.0 ps hold)
+   * - 12
+     - Whole runs, release bars, the release 1.1 runs and a fresh-clone
+       ``make signoff`` take about six hours in sequence, more with any
+       repair round.
+     - medium
+     - The release run serves as the recorded whole runs. The release bars
+       and the runs of the release 1.1 revisions then run side by side in the
+       same clone, on the layouts that it built.
+     - the wall times in the release 1.2 record ([figure: wall times of the
+       release 1.2 runs])
+
+Lesser points taken into the change:
+
+* The origin order still decides before the record number (Merino-RLE
+  interface, Selection).
+* A record of kind 3 is never a blackhole (Merino-RLE specification,
+  Selection).
+* The 1.15 GHz revision has one round left of three (Merino-RLE
+  specification, Patched revisions).
+* The testbench is at its limit of twelve runs, so the new cases join
+  ``+test=select`` and the random runs.
+* Only the cases in which the two rules differ can fail on the release 1.1
+  RTL, and run tb-r11 must fail on the new cases.

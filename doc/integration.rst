@@ -185,7 +185,7 @@ shape in it, and the chip may place the monitor and route to it there.
 Revisions
 ---------
 
-The block ships in three revisions: 962 MHz (1,040 ps) in the base revision,
+Release 1.1 has three revisions: 962 MHz (1,040 ps) in the base revision,
 1.0 GHz (1,000 ps) in the ECO revision and 1.15 GHz (870 ps) in the grade
 revision. The ECO revision has the base's layout, netlist and parasitics,
 since its rounds changed no cell, and changes only the ``func`` period and
@@ -196,6 +196,17 @@ changed, so its LEF pins and outline equal the base's and its GDS, netlist,
 SPEF and Liberty views are its own. The setup uncertainty of ``func`` stays at
 31.2 ps in every revision.
 
+Release 1.2 adds a patched revision at each of the three periods, in which a
+blackhole record wins over a static record of the same length (Merino-RLE
+interface, Selection). The responses that change are those of lookups whose
+winner under the earlier rule is a static record of the same length as an
+eligible blackhole record, which now give outcome drop. No other response and
+no timing at the ports changes. The three revisions of release 1.1 stay in
+release 1.2 and keep the earlier rule. The patch changes the slice's netlist
+and GDS inside the selection logic and keeps its pins, outline and clock tree.
+The top's netlist and DEF are those of release 1.1, and each patched revision
+has its own top GDS, merged from its patched slice GDS.
+
 Hand-off views
 --------------
 
@@ -204,7 +215,9 @@ Hand-off views
 ``merino_top`` and for ``merino_slice``:
 
 * GDS, with the kit's cells merged and the SRAMs as empty cells
-* LEF, with the routing obstructions and the pins
+* LEF, with the routing obstructions and the pins, and no antenna data,
+  since the kit has no antenna rules
+* DEF of the routed layout
 * the gate-level netlist of the routed layout
 * Liberty timing models at SS, TT and FF, in mode ``func``
 * SPEF named for SS, TT and FF, which are copies of one extraction, since the

@@ -180,12 +180,26 @@ lookup's route table. Kind 3 is never eligible. Among the eligible records the
 winner is decided by these rules in order:
 
 1. the larger length;
-2. static or blackhole before propagated (static and blackhole rank equally);
+2. blackhole before static, and static before propagated;
 3. the lower rank of the record's origin class in the root's origin order;
 4. the lower record number.
 
 A static or propagated winner gives outcome forward with its attachment. A
 blackhole winner gives outcome drop.
+
+Rule 2 puts a blackhole record ahead of a static record of the same length,
+so a table that holds both for one prefix drops the traffic whatever the order
+and origin classes of the records. This rule holds in the three revisions that
+release 1.2 adds (at 1,040 ps, 1,000 ps and 870 ps). The revisions of release
+1.1, which release 1.2 still contains, keep the earlier rule 2, in which static
+and blackhole records rank equally before propagated ones and rules 3 and 4
+decide between them.
+
+The two rules give different responses only for a lookup whose winner under
+the earlier rule is a static record of the same length as an eligible
+blackhole record. Such a lookup gives outcome drop, with attachment 0, under
+the new rule. Every other response, and its timing, is the same under both
+rules.
 
 Outcome
 ~~~~~~~

@@ -199,15 +199,24 @@ edges      logic                                                         registe
 19 to 20   result word chosen by index bit 8, seven 64-to-1 multiplexers seven records and their eligible bits
            on the propagation word, valid and kind decode
 20 to 21   key of each eligible record (length, static or blackhole,     winner's kind and attachment, and a bit
-           inverted rank of its origin class), seven-way compare         that any record was eligible
+           blackhole, inverted rank of its origin class), seven-way      that any record was eligible
+           compare
 21 to 22   outcome from the winner, the miss bit and the match bit       response word
 ========== ============================================================= ==========================================
 
-The key has 9 bits: the 6-bit length, one bit that is set for static and
-blackhole records, and 3 minus the rank of the record's origin class in the
-slot's origin order. The larger key wins. The compare keeps the lower record
-number when two keys are equal, which gives the last rule of the selection
-order.
+The key has 10 bits: the 6-bit length, one bit that is set for static and
+blackhole records, one bit that is set for blackhole records only, and 3 minus
+the rank of the record's origin class in the slot's origin order. The larger
+key wins, and an eligible record always wins over one that is not. The compare
+keeps the lower record number when two keys are equal, which gives the last
+rule of the selection order. A record of kind 3 has neither the static nor
+the blackhole bit set. The blackhole bit is already registered at edge 20 for
+the outcome, so the key adds no register.
+
+The revisions of release 1.1 have a 9-bit key without the blackhole bit, in
+which static and blackhole records of one length tie and the origin order
+decides between them. The patched revisions (see Revisions) differ from them
+in the key alone.
 
 Top
 ---
@@ -632,3 +641,45 @@ WNS, TNS, hold and count of changed instances are recorded in the run records
 no cell. The 1.15 GHz rounds changed 81 cells of the slice and 4 of the top,
 and the slice rounds time the half-cycle paths with 20 ps more uncertainty,
 which flat timing loses in the top's tree.
+
+Patched revisions
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes selection rule 2 (see Selection) in three patched
+revisions, and keeps the three revisions of release 1.1, which still sign off
+with the earlier rule. The design file of each configuration tells the
+testbench which rule applies.
+
+================= ======== ================================================================ ===================================
+revision          period   configurations                                                   patched slice layout
+================= ======== ================================================================ ===================================
+patched base      1,040 ps ``merino_slice-blackhole``, ``merino_top-blackhole``             base revision of release 1.1
+patched 1.0 GHz   1,000 ps ``merino_slice-blackhole-eco``, ``merino_top-blackhole-eco``     base revision of release 1.1
+patched 1.15 GHz  870 ps   ``merino_slice-blackhole-grade``, ``merino_top-blackhole-grade`` 1.15 GHz revision of release 1.1
+================= ======== ================================================================ ===================================
+
+The change is made as a functional ECO, because the RTL is frozen. A
+gate-level patch of the seven-way compare between the candidate and winner
+registers (edges 20 to 21) is made in the routed slice layout of release 1.1,
+and keeps its pins, outline, placement and clock tree. The reference of the
+patched slices is ``rtl/blackhole/merino_select.v``, and
+``rtl/merino_select.v`` stays the RTL of release 1.1. The top's netlist and
+DEF do not change. Each patched revision merges its own top GDS from its
+patched slice GDS.
+
+Where a patched layout misses its period, its timing is repaired under the
+rules of the timing ECO: sizing, Vt swaps and buffers only. A revision has at
+most three rounds, its earlier rounds included, so the patched 1.15 GHz
+revision has one round left after the two of release 1.1. The timing changes
+of all rounds stay within 3% of each level's instances, counted against
+release 1.0 (280 in a slice and 91 at the top). SLVT cells stay within 24%
+of each level in the patched base revision and 28% in the other two.
+
+The patch adds 98 cells (84 MAJx2, 7 INVx4 and 7 BUFx4), removes none and
+reconnects 136 pins, the same in the base slice layout (run pb-1) and in the
+1.15 GHz one (run pg-1). It forces the rank inputs of each pair's compare
+where the pair's blackhole bits differ. The patched base and 1.0 GHz
+revisions needed no round. The patched 1.15 GHz slice needed its third and
+last round, which resized 21 cells, so that 102 of its 9,334 instances have
+changed since release 1.0. The tops needed none. The run record (The
+selection rule 2 patch) gives the figures of each stage.
