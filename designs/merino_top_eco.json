@@ -45,6 +45,9 @@
       "tb/merino_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "MERINO_BLACKHOLE_EQUALS_STATIC"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

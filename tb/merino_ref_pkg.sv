@@ -27,6 +27,13 @@ package merino_ref_pkg;
   localparam bit [1:0] COMMAND_WRITE = 2'd0;
   localparam bit [1:0] COMMAND_COMMIT = 2'd1;
 
+  // selection rule 2 of the design under test
+`ifdef MERINO_BLACKHOLE_EQUALS_STATIC
+  localparam bit BLACKHOLE_FIRST = 1'b0;
+`else
+  localparam bit BLACKHOLE_FIRST = 1'b1;
+`endif
+
   typedef struct {
     int accepted;
     bit [55:0] request;
@@ -34,6 +41,11 @@ package merino_ref_pkg;
     bit [1:0] outcome;
     bit [5:0] attachment;
     bit known;
+    int route_table;
+    bit tie;
+    bit rules_differ;
+    bit [1:0] other_outcome;
+    bit [5:0] other_attachment;
   } response_t;
 
   typedef struct {
@@ -304,13 +316,22 @@ package merino_ref_pkg;
 
     // lookup
 
-    function bit better(bit [16:0] challenger, bit [16:0] holder, bit [7:0] order);
+    function int kind_rank(bit [1:0] kind, bit blackhole_first);
+      if (kind == KIND_PROPAGATED)
+        return 2;
+      if (kind == KIND_BLACKHOLE && blackhole_first)
+        return 0;
+      return 1;
+    endfunction
+
+    function bit better(bit [16:0] challenger, bit [16:0] holder, bit [7:0] order,
+                        bit blackhole_first = BLACKHOLE_FIRST);
       bit [1:0] challenger_rank;
       bit [1:0] holder_rank;
       if (challenger[11:6] != holder[11:6])
         return challenger[11:6] > holder[11:6];
-      if ((challenger[15:14] == KIND_PROPAGATED) != (holder[15:14] == KIND_PROPAGATED))
-        return holder[15:14] == KIND_PROPAGATED;
+      if (kind_rank(challenger[15:14], blackhole_first) != kind_rank(holder[15:14], blackhole_first))
+        return kind_rank(challenger[15:14], blackhole_first) < kind_rank(holder[15:14], blackhole_first);
       challenger_rank = order[2 * challenger[13:12] +: 2];
       holder_rank = order[2 * holder[13:12] +: 2];
       return challenger_rank < holder_rank;
@@ -330,6 +351,10 @@ package merino_ref_pkg;
       bit [127:0] entry;
       int winner;
       bit [16:0] best;
+      int other_winner;
+      bit [16:0] other_best;
+      bit [63:0] static_lengths;
+      bit [63:0] blackhole_lengths;
 
       response.accepted = n;
       response.request = word;
@@ -337,6 +362,11 @@ package merino_ref_pkg;
       response.outcome = OUTCOME_MISS;
       response.attachment = '0;
       response.known = 1;
+      response.route_table = -1;
+      response.tie = 0;
+      response.rules_differ = 0;
+      response.other_outcome = OUTCOME_MISS;
+      response.other_attachment = '0;
       if (word[55:54] != OPCODE_LOOKUP)
         return response;
 
@@ -350,6 +380,7 @@ package merino_ref_pkg;
       if (!association[0])
         return response;
       route_table = association[7:1];
+      response.route_table = route_table;
       if (!live[route_table])
         return response;
 
@@ -401,6 +432,10 @@ package merino_ref_pkg;
       entry = memory[TARGET_RESULT][match];
       winner = -1;
       best = '0;
+      other_winner = -1;
+      other_best = '0;
+      static_lengths = '0;
+      blackhole_lengths = '0;
       for (int i = 0; i < CANDIDATES; i++) begin
         bit [16:0] record;
         record = entry[17 * i +: 17];
@@ -418,15 +453,34 @@ package merino_ref_pkg;
           winner = i;
           best = record;
         end
+
+        // the winner under the other rule 2, to count the lookups it decides
+        if (other_winner < 0 || better(record, other_best, order, !BLACKHOLE_FIRST)) begin
+          other_winner = i;
+          other_best = record;
+        end
+        if (record[15:14] == KIND_STATIC)
+          static_lengths[record[11:6]] = 1'b1;
+        if (record[15:14] == KIND_BLACKHOLE)
+          blackhole_lengths[record[11:6]] = 1'b1;
       end
       if (winner < 0)
         return response;
+      response.tie = static_lengths[best[11:6]] && blackhole_lengths[best[11:6]];
+      if (other_best[15:14] == KIND_BLACKHOLE) begin
+        response.other_outcome = OUTCOME_DROP;
+      end else begin
+        response.other_outcome = OUTCOME_FORWARD;
+        response.other_attachment = other_best[5:0];
+      end
       if (best[15:14] == KIND_BLACKHOLE) begin
         response.outcome = OUTCOME_DROP;
       end else begin
         response.outcome = OUTCOME_FORWARD;
         response.attachment = best[5:0];
       end
+      response.rules_differ = {response.outcome, response.attachment} !=
+                              {response.other_outcome, response.other_attachment};
       return response;
     endfunction
 

@@ -5,6 +5,7 @@ module merino_tb;
   import merino_ref_pkg::*;
 
   localparam int MAX_ERRORS = 20;
+  localparam int TIE_REPORTS = 5;
   localparam int WATCHDOG_CYCLES = 120000;
   localparam int SETTLE_LIMIT = 6000;
 
@@ -160,12 +161,27 @@ module merino_tb;
       return entry_of(records);
     endfunction
 
+    // a static and a blackhole record at the longest length, in random records
+    function bit [127:0] tie_entry(int length);
+      bit [127:0] entry;
+      int first;
+      int second;
+      entry = random_entry(length);
+      first = below(CANDIDATES);
+      second = (first + 1 + below(CANDIDATES - 1)) % CANDIDATES;
+      entry[17 * first +: 17] = record(1, KIND_STATIC, below(4), length, below(64));
+      entry[17 * second +: 17] = record(1, KIND_BLACKHOLE, below(4), length, below(64));
+      return entry;
+    endfunction
+
     // each arm returns on its own, because verilator evaluates both calls of
     // an if/else that assigns one wide variable
     function bit [127:0] style_entry(int style, int length, int attachment);
       if (style == 0)
         return static_entry(length, attachment);
-      return random_entry(length);
+      if (style == 1)
+        return random_entry(length);
+      return tie_entry(length);
     endfunction
 
     function bit [127:0] retarget_entry(bit [127:0] entry, bit [5:0] change);
@@ -698,6 +714,22 @@ module merino_tb;
   real rst_phase;
   bit engine_started = 1'b0;
 
+  // routes of the selection test, each named after the case it holds
+  typedef struct {
+    int route_table;
+    bit [31:0] prefix;
+    int length;
+    string name;
+    int checked;
+    int wrong;
+    int differ;
+  } named_case_t;
+
+  named_case_t named_cases [$];
+  int tie_count;
+  int tie_wrong;
+  int differ_count;
+
   int errors;
   int latency_max;
   int responses_checked;
@@ -732,12 +764,64 @@ module merino_tb;
     return 0.45 + 0.4 * below(100) / 100.0;
   endfunction
 
+  // a mismatch that a case or the tie count also tallies, so it never stops the run
+  function automatic void report(string message);
+    errors++;
+    $display("mismatch at edge %0d: %s", edge_index, message);
+  endfunction
+
   function automatic void fail(string message);
     errors++;
     $display("mismatch at edge %0d: %s", edge_index, message);
     if (errors >= MAX_ERRORS) begin
       $display("BENCH FAIL %s: %0d mismatches, stopped", test_name, errors);
       $fatal(1, "too many mismatches");
+    end
+  endfunction
+
+  function automatic void name_case(int route_table, route_t route, string name);
+    named_case_t named;
+    named.route_table = route_table;
+    named.prefix = route.prefix;
+    named.length = route.length;
+    named.name = name;
+    named.checked = 0;
+    named.wrong = 0;
+    named.differ = 0;
+    named_cases.push_back(named);
+  endfunction
+
+  // the longest named route that holds the lookup's destination
+  function automatic int case_of(response_t response);
+    int found;
+    found = -1;
+    foreach (named_cases[i]) begin
+      if (named_cases[i].route_table != response.route_table)
+        continue;
+      if (((response.request[31:0] ^ named_cases[i].prefix) & trie.prefix_mask(named_cases[i].length)) != 0)
+        continue;
+      if (found < 0 || named_cases[i].length > named_cases[found].length)
+        found = i;
+    end
+    return found;
+  endfunction
+
+  // a named case reports its first wrong response and a tie its first few,
+  // and both count the others
+  function automatic void wrong_response(int named, response_t response, string message);
+    if (response.rules_differ)
+      message = $sformatf("%s (the other rule 2 gives %h)", message,
+                          {response.tag, response.other_outcome, response.other_attachment});
+    if (named >= 0) begin
+      named_cases[named].wrong++;
+      if (named_cases[named].wrong == 1)
+        report($sformatf("%s, case %s", message, named_cases[named].name));
+    end else if (response.tie) begin
+      tie_wrong++;
+      if (tie_wrong <= TIE_REPORTS)
+        report($sformatf("%s, static and blackhole tie", message));
+    end else begin
+      fail(message);
     end
   endfunction
 
@@ -867,6 +951,7 @@ module merino_tb;
       if (rsp_valid[p] === 1'b1) begin
         response_t response;
         bit [23:0] word;
+        int named;
         if (model.expected[p].size() == 0) begin
           fail($sformatf("pipeline %0d response %h with no request", p, rsp_data[24 * p +: 24]));
           continue;
@@ -876,6 +961,16 @@ module merino_tb;
           latency_max = n - response.accepted;
         responses_checked++;
         outcome_count[response.outcome]++;
+        named = case_of(response);
+        if (named >= 0) begin
+          named_cases[named].checked++;
+          if (response.rules_differ)
+            named_cases[named].differ++;
+        end
+        if (response.tie)
+          tie_count++;
+        if (response.rules_differ)
+          differ_count++;
         word = {response.tag, response.outcome, response.attachment};
         if (n - response.accepted != LATENCY)
           fail($sformatf("pipeline %0d response to the request of edge %0d after %0d edges", p,
@@ -884,8 +979,8 @@ module merino_tb;
           fail($sformatf("pipeline %0d request of edge %0d reads a word the bench never wrote", p,
                          response.accepted));
         else if (rsp_data[24 * p +: 24] !== word)
-          fail($sformatf("pipeline %0d request %h of edge %0d: response %h, expected %h", p, response.request,
-                         response.accepted, rsp_data[24 * p +: 24], word));
+          wrong_response(named, response, $sformatf("pipeline %0d request %h of edge %0d: response %h, expected %h", p,
+                                                    response.request, response.accepted, rsp_data[24 * p +: 24], word));
         last_response[p] = rsp_data[24 * p +: 24];
         last_known[p] = 1;
       end else if (rsp_valid[p] !== 1'b0) begin
@@ -1180,6 +1275,10 @@ module merino_tb;
     run(300);
   endtask
 
+  function automatic bit [16:0] invalid_record();
+    return trie.record(0, 2'(below(4)), below(4), below(64), below(64));
+  endfunction
+
   task automatic test_select();
     bit [16:0] records [$];
     route_list_t routes;
@@ -1203,7 +1302,9 @@ module merino_tb;
     propagation[27] = 1'b0;
     propagation[45] = 1'b0;
 
-    for (int c = 0; c < 20; c++) begin
+    for (int c = 0; c < 35; c++) begin
+      string name;
+      name = $sformatf("select %0d", c);
       records.delete();
       case (c)
         0: begin
@@ -1288,9 +1389,114 @@ module merino_tb;
           records.push_back(trie.record(1, KIND_PROPAGATED, 3, 63, 48));
           records.push_back(trie.record(1, KIND_STATIC, 0, 62, 49));
         end
+
+        // static and blackhole records of one length
+        20: begin
+          name = "static then blackhole";
+          records.push_back(trie.record(1, KIND_STATIC, 2, 24, 50));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 2, 24, 51));
+        end
+        21: begin
+          name = "blackhole then static";
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 2, 24, 52));
+          records.push_back(trie.record(1, KIND_STATIC, 2, 24, 53));
+        end
+        22: begin
+          name = "static in record 0, blackhole in record 6";
+          records.push_back(trie.record(1, KIND_STATIC, 0, 24, 54));
+          repeat (5)
+            records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 0, 24, 55));
+        end
+        23: begin
+          name = "blackhole in record 0, static in record 6";
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 0, 24, 56));
+          repeat (5)
+            records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_STATIC, 0, 24, 57));
+        end
+
+        // attachments 23 and 24 take turns in the propagation word, so one
+        // propagated record is always eligible
+        24: begin
+          name = "static then blackhole beside an eligible propagated";
+          records.push_back(trie.record(1, KIND_PROPAGATED, 1, 24, 23));
+          records.push_back(trie.record(1, KIND_STATIC, 2, 24, 58));
+          records.push_back(trie.record(1, KIND_PROPAGATED, 1, 24, 24));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 2, 24, 59));
+        end
+        25: begin
+          name = "blackhole then static beside an eligible propagated";
+          records.push_back(trie.record(1, KIND_PROPAGATED, 1, 24, 24));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 2, 24, 60));
+          records.push_back(trie.record(1, KIND_PROPAGATED, 1, 24, 23));
+          records.push_back(trie.record(1, KIND_STATIC, 2, 24, 61));
+        end
+
+        // records that must not take part
+        26: begin
+          name = "invalid blackholes beside static";
+          records.push_back(trie.record(0, KIND_BLACKHOLE, 1, 27, 62));
+          records.push_back(trie.record(0, KIND_BLACKHOLE, 1, 24, 63));
+          records.push_back(trie.record(1, KIND_STATIC, 2, 24, 1));
+        end
+        27: begin
+          name = "kind 3 beside static and blackhole";
+          records.push_back(trie.record(1, KIND_RESERVED, 1, 24, 2));
+          records.push_back(trie.record(1, KIND_STATIC, 2, 24, 3));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 2, 24, 4));
+        end
+        28: begin
+          name = "kind 3 beside static";
+          records.push_back(trie.record(1, KIND_RESERVED, 1, 24, 5));
+          records.push_back(trie.record(1, KIND_STATIC, 2, 24, 6));
+        end
+
+        // length still comes first
+        29: begin
+          name = "blackhole shorter than static";
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 1, 23, 7));
+          records.push_back(trie.record(1, KIND_STATIC, 2, 24, 8));
+        end
+        30: begin
+          name = "static shorter than blackhole";
+          records.push_back(trie.record(1, KIND_STATIC, 1, 23, 9));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 2, 24, 10));
+        end
+
+        // class 1 ranks ahead of class 3 in both origin orders
+        31: begin
+          name = "ranks favour static, static first";
+          repeat (4)
+            records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_STATIC, 1, 24, 11));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 3, 24, 12));
+        end
+        32: begin
+          name = "ranks favour static, blackhole first";
+          repeat (2)
+            records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 3, 24, 13));
+          records.push_back(trie.record(1, KIND_STATIC, 1, 24, 14));
+        end
+        33: begin
+          name = "ranks favour blackhole, static first";
+          records.push_back(trie.record(1, KIND_STATIC, 3, 24, 15));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 1, 24, 16));
+        end
+        34: begin
+          name = "two statics and two blackholes";
+          records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_STATIC, 1, 24, 17));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 3, 24, 18));
+          records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_STATIC, 2, 24, 19));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 0, 24, 20));
+        end
         default: ;
       endcase
       routes.push_back(trie.route({8'h0a, 8'(c), 16'd0}, 16 + c % 9, trie.entry_of(records)));
+      name_case(20, routes[c], name);
     end
     table_routes[20] = routes;
     trie.place(1);
@@ -2131,7 +2337,7 @@ module merino_tb;
     for (int t = 0; t < 4; t++) begin
       route_list_t routes;
       count = 6 + below(10);
-      routes = trie.random_routes(count, below(2));
+      routes = trie.random_routes(count, below(3));
       table_routes[90 + t] = routes;
       trie.place(2 * t + 1);
       trie.build(routes, 90 + t, 0, trie.random_order());
@@ -2158,7 +2364,7 @@ module merino_tb;
         route_list_t routes;
         epoch[t] = !epoch[t];
         count = 4 + below(12);
-        routes = trie.random_routes(count, below(2));
+        routes = trie.random_routes(count, below(3));
         table_routes[90 + t] = routes;
         trie.place(2 * t + epoch[t] + 1);
         trie.build(routes, 90 + t, epoch[t], trie.random_order());
@@ -2168,7 +2374,7 @@ module merino_tb;
         writer.queue_propagation(90 + t, random64(), mode);
       end else if (pick < 55) begin
         bit [127:0] entry;
-        entry = trie.random_entry(below(33));
+        entry = trie.style_entry(below(4) == 0 ? 2 : 1, below(33), 0);
         writer.queue_word(TARGET_RESULT, 48 * (2 * t + epoch[t] + 1) + below(6), entry, mode);
       end else if (pick < 65) begin
         int source;
@@ -2255,6 +2461,14 @@ module merino_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
+    tie_count = 0;
+    tie_wrong = 0;
+    differ_count = 0;
+    if (BLACKHOLE_FIRST)
+      $display("selection rule 2: blackhole before static before propagated");
+    else
+      $display("selection rule 2: static and blackhole equal, before propagated");
+
     engine_started = 1;
     power_up();
     case (test_name)
@@ -2283,6 +2497,18 @@ module merino_tb;
              responses_checked, outcome_count[OUTCOME_FORWARD], outcome_count[OUTCOME_DROP], outcome_count[OUTCOME_MISS]);
     $display("%s: %0d words, %0d cycles with pipeline 0 held by the queue, %0d words discarded by reset", test_name,
              bubble_count, wait_count, model.words_discarded);
+    $display("%s: %0d responses with static and blackhole records at the winning length, %0d of them wrong", test_name,
+             tie_count, tie_wrong);
+    $display("%s: %0d responses answered otherwise by the other rule 2", test_name, differ_count);
+    foreach (named_cases[i]) begin
+      $display("case %s: %0d responses checked, %0d wrong, %0d answered otherwise by the other rule 2", named_cases[i].name,
+               named_cases[i].checked, named_cases[i].wrong, named_cases[i].differ);
+      if (named_cases[i].checked == 0)
+        fail($sformatf("case %s was never looked up", named_cases[i].name));
+      if (named_cases[i].wrong != 0)
+        $display("CASE FAIL %s: %0d of %0d responses wrong", named_cases[i].name, named_cases[i].wrong,
+                 named_cases[i].checked);
+    end
     $display("FIGURE latency_cycles %0d", latency_max);
     if (errors != 0) begin
       $display("BENCH FAIL %s: %0d mismatches", test_name, errors);
