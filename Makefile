@@ -11,6 +11,7 @@ include flow/top.mk
 include checks/checks.mk
 include eco/eco.mk
 include eco/grade.mk
+include eco/blackhole.mk
 include checks/reports.mk
 include flow/handoff.mk
 
@@ -27,8 +28,10 @@ ci-checks: slice-final top-place
 	$(MAKE) check-reset-x check-vt check-scan-slice check-faults report-clock-fault report-budget-fault
 
 ci-function:
-	$(SIGNOFF) run signoff/merino_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/slice-function
-	$(SIGNOFF) run signoff/merino_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top-function
+	$(SIGNOFF) run signoff/merino_slice_blackhole.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/slice-function
+	$(SIGNOFF) run signoff/merino_top_blackhole.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top-function
+	$(SIGNOFF) run signoff/merino_slice.toml --only design,bench --out $(CI_OUT)/slice-function-1.1
+	$(MAKE) check-rule-miss
 
 ci-early: slice-place slice-views top-place
 	$(SIGNOFF) run signoff/merino_slice.toml --early $(SLICE_BUILD)/results/3_place.def --out $(CI_OUT)/slice-early
@@ -69,10 +72,15 @@ doc/images/slice_placed.png: $(SLICE_PICTURE)
 .PHONY: pictures
 pictures: doc/images/top_routed.png doc/images/slice_placed.png
 
-# sign-off of both levels and every revision from a clean checkout
-.PHONY: signoff signoff-slice signoff-top own-checks own-checks-eco own-checks-grade reports
-signoff: signoff-slice signoff-top signoff-eco-slice signoff-eco-top signoff-grade-slice signoff-grade-top \
-  own-checks own-checks-eco own-checks-grade reports
+# sign-off of both levels of the patched revisions from a clean checkout
+.PHONY: signoff signoff-1.1 signoff-slice signoff-top own-checks own-checks-eco own-checks-grade reports
+signoff: signoff-blackhole own-checks-blackhole reports
+
+# the release 1.1 revisions, with the testbench's earlier selection rule
+signoff-1.1: slice-final slice-views top-final eco-top grade-top
+	$(call signoff_side_by_side,merino_slice merino_slice_eco merino_slice_grade)
+	$(call signoff_side_by_side,merino_top merino_top_eco merino_top_grade)
+	$(MAKE) own-checks own-checks-eco own-checks-grade
 
 signoff-slice: slice-final slice-views
 	$(SIGNOFF) run signoff/merino_slice.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -80,8 +88,8 @@ signoff-slice: slice-final slice-views
 signoff-top: signoff-slice top-final
 	$(SIGNOFF) run signoff/merino_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
-# release bars of every configuration, side by side, each run in a folder of its own
-RELEASE_CONFIGS = merino_slice merino_top merino_slice_eco merino_top_eco merino_slice_grade merino_top_grade
+# release bars of the patched configurations, side by side, each run in a folder of its own
+RELEASE_CONFIGS = $(foreach revision,blackhole blackhole_eco blackhole_grade,merino_slice_$(revision) merino_top_$(revision))
 
 .PHONY: signoff-release
 signoff-release:

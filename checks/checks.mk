@@ -141,3 +141,20 @@ check-vt-fault:
 	sed -E 's/ (INVx1|BUFx2)_ASAP7_75t_R / \1_ASAP7_75t_SL /' $(VT_SLICE_DEF) > $(CHECK_FAULTS)/merino_slice.def
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-vt VT_SLICE_DEF=$(CHECK_FAULTS)/merino_slice.def VT_OUT=$(CHECK_FAULTS)/vt
 	grep '^FAIL logic cells' $(CHECK_FAULTS)/vt/slice.log
+
+# the bench with the new selection rule must fail on the release 1.1 rtl, in the ten
+# select cases where the rules differ and nowhere else
+RULE_MISS = $(CHECKS)/rule_miss
+
+.PHONY: check-rule-miss
+check-rule-miss:
+	@rm -rf $(RULE_MISS)
+	@mkdir -p $(RULE_MISS)
+	python3 -c 'import json; d = json.load(open("designs/merino_slice.json")); del d["bench"]["defines"]; print(json.dumps(d, indent=2))' \
+	  > $(RULE_MISS)/merino_slice.json
+	sed 's|^design = .*|name = "merino_slice-rule-miss"\ndesign = "$(RULE_MISS)/merino_slice.json"|' signoff/merino_slice.toml \
+	  > $(RULE_MISS)/merino_slice.toml
+	! $(SIGNOFF) run $(RULE_MISS)/merino_slice.toml --only design,bench -j $(THREADS) --out $(RULE_MISS)/out > $(RULE_MISS)/signoff.log 2>&1
+	grep -h '^CASE FAIL' $(RULE_MISS)/out/bench/run.test=select.log
+	test "$$(grep -c '^CASE FAIL' $(RULE_MISS)/out/bench/run.test=select.log)" = 10
+	! grep -h '^mismatch' $(RULE_MISS)/out/bench/run.*.log | grep -v -e 'static and blackhole tie' -e ', case '

@@ -1,6 +1,6 @@
 # clock and timing-budget reports of the routed layouts
 REPORT_DIR ?= $(BUILD)/reports
-REPORT_REVISIONS ?= base eco grade
+REPORT_REVISIONS ?= base eco grade blackhole blackhole-eco blackhole-grade
 
 .PHONY: report-clock report-budget report-clock-fault report-budget-fault
 .PRECIOUS: $(REPORT_DIR)/clock/%.txt $(REPORT_DIR)/budget/%.txt $(REPORT_DIR)/endpoints/%.txt
@@ -15,6 +15,15 @@ REPORT_TOP_FINAL_grade ?= $(GRADE_TOP_FINAL)
 REPORT_SLICE_VIEWS_base = $(TOP_SLICE_VIEWS)
 REPORT_SLICE_VIEWS_eco = $(ECO_SLICE_VIEWS)
 REPORT_SLICE_VIEWS_grade ?= $(GRADE_SLICE_VIEWS)
+REPORT_SLICE_FINAL_blackhole = $(BLACKHOLE_FINAL_base)
+REPORT_SLICE_FINAL_blackhole-eco = $(BLACKHOLE_FINAL_base)
+REPORT_SLICE_FINAL_blackhole-grade = $(BLACKHOLE_FINAL_grade)
+REPORT_TOP_FINAL_blackhole = $(BLACKHOLE_TOP_FINAL_base)
+REPORT_TOP_FINAL_blackhole-eco = $(BLACKHOLE_TOP_FINAL_eco)
+REPORT_TOP_FINAL_blackhole-grade = $(BLACKHOLE_TOP_FINAL_grade)
+REPORT_SLICE_VIEWS_blackhole = $(BLACKHOLE_VIEWS_base)
+REPORT_SLICE_VIEWS_blackhole-eco = $(BLACKHOLE_VIEWS_eco)
+REPORT_SLICE_VIEWS_blackhole-grade = $(BLACKHOLE_VIEWS_grade)
 REPORT_SDC_base =
 REPORT_SDC_eco = $(ECO_SDC)
 REPORT_SDC_grade = $(GRADE_SDC)
@@ -22,9 +31,17 @@ REPORT_SDC_grade = $(GRADE_SDC)
 REPORT_PERIOD_base = -u CLOCK_PERIOD
 REPORT_PERIOD_eco = CLOCK_PERIOD=$(ECO_PERIOD)
 REPORT_PERIOD_grade = CLOCK_PERIOD=$(GRADE_PERIOD)
+REPORT_SDC_blackhole = $(REPORT_SDC_base)
+REPORT_SDC_blackhole-eco = $(REPORT_SDC_eco)
+REPORT_SDC_blackhole-grade = $(REPORT_SDC_grade)
+REPORT_PERIOD_blackhole = $(REPORT_PERIOD_base)
+REPORT_PERIOD_blackhole-eco = $(REPORT_PERIOD_eco)
+REPORT_PERIOD_blackhole-grade = $(REPORT_PERIOD_grade)
 
 REPORT_INPUTS ?= $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF) $(ECO_SLICE_DEF) $(ECO_TOP_DEF) $(GRADE_SLICE_DEF) $(GRADE_TOP_DEF) \
-  $(foreach corner,SS FF,$(foreach views,$(TOP_SLICE_VIEWS) $(ECO_SLICE_VIEWS) $(GRADE_SLICE_VIEWS),$(views)/$(SLICE)_$(corner).lib))
+  $(foreach corner,SS FF,$(foreach views,$(TOP_SLICE_VIEWS) $(ECO_SLICE_VIEWS) $(GRADE_SLICE_VIEWS),$(views)/$(SLICE)_$(corner).lib)) \
+  $(foreach revision,$(BLACKHOLE_REVISIONS),$(BLACKHOLE_TOP_FINAL_$(revision))/merino_top.def \
+    $(foreach corner,SS FF,$(BLACKHOLE_VIEWS_$(revision))/$(SLICE)_$(corner).lib))
 
 # inputs of each view: revision, corner
 report_libs_slice = $(call slice_libs,$(2))

@@ -22,14 +22,34 @@ ECO_SLICE_ENV = DESIGN_NAME=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) SUMMARY=$(SLIC
   SDC_FILES="$(SLICE_FUNC_SDC) $(ECO_SDC)" CLOCK_PERIOD=$(ECO_PERIOD) ECO_DONT_USE="$(SLICE_LAYOUT_DONT_USE) SDF*" \
   TOP_LAYER=M5 SETUP_MARGIN=$(ECO_SLICE_SETUP_MARGIN) HOLD_MARGIN=5 HOLD_REPAIR_ARGS="$(PNR_HOLD_REPAIR_ARGS)"
 
-$(ECO_SLICE)/round1/$(SLICE).odb: $(SLICE_FINAL_DEF) $(ECO_SCRIPT) $(SLICE_FUNC_SDC) $(ECO_SDC)
+# round stamps: stamp, environment, inputs
+# A round is redone when the content of its inputs or settings changes.
+define round_stamp
+	@mkdir -p $(dir $(1))
+	@echo '$(2)' > $(1).settings
+	$(call content_stamp,$(1),$(1).settings $(3))
+endef
+
+ECO_SLICE_ROUND_INPUTS = $(ECO_SCRIPT) $(SLICE_FUNC_SDC) $(ECO_SDC) $(SLICE_SCRIPTS)/summary.tcl
+
+$(ECO_SLICE)/round1.stamp: FORCE | $(SLICE_FINAL_DEF)
+	$(call round_stamp,$@,$(ECO_SLICE_ENV),$(SLICE_RESULTS)/6_final.odb $(ECO_SLICE_ROUND_INPUTS))
+
+$(ECO_SLICE)/round1/$(SLICE).odb: $(ECO_SLICE)/round1.stamp
 	$(call eco_round,$(ECO_SLICE_ENV),$(SLICE_RESULTS)/6_final.odb,)
 
-$(ECO_SLICE)/round2/$(SLICE).odb: $(ECO_SLICE)/round1/$(SLICE).odb
-	$(call eco_round,$(ECO_SLICE_ENV),$<,$(ECO_SLICE)/round1/changes.txt)
+$(ECO_SLICE)/round2.stamp: FORCE | $(ECO_SLICE)/round1/$(SLICE).odb
+	$(call round_stamp,$@,$(ECO_SLICE_ENV),$(addprefix $(ECO_SLICE)/round1/,$(SLICE).odb changes.txt) $(ECO_SLICE_ROUND_INPUTS))
 
-$(ECO_SLICE)/round3/$(SLICE).odb: $(ECO_SLICE)/round2/$(SLICE).odb
-	$(call eco_round,$(ECO_SLICE_ENV),$<,$(ECO_SLICE)/round1/changes.txt $(ECO_SLICE)/round2/changes.txt)
+$(ECO_SLICE)/round2/$(SLICE).odb: $(ECO_SLICE)/round2.stamp
+	$(call eco_round,$(ECO_SLICE_ENV),$(ECO_SLICE)/round1/$(SLICE).odb,$(ECO_SLICE)/round1/changes.txt)
+
+$(ECO_SLICE)/round3.stamp: FORCE | $(ECO_SLICE)/round2/$(SLICE).odb
+	$(call round_stamp,$@,$(ECO_SLICE_ENV),$(addprefix $(ECO_SLICE)/round2/,$(SLICE).odb changes.txt) \
+	  $(ECO_SLICE)/round1/changes.txt $(ECO_SLICE_ROUND_INPUTS))
+
+$(ECO_SLICE)/round3/$(SLICE).odb: $(ECO_SLICE)/round3.stamp
+	$(call eco_round,$(ECO_SLICE_ENV),$(ECO_SLICE)/round2/$(SLICE).odb,$(ECO_SLICE)/round1/changes.txt $(ECO_SLICE)/round2/changes.txt)
 
 # final slice
 # The last round's layout takes the base's folder names, so that the base's view
@@ -91,14 +111,26 @@ ECO_TOP_ENV = DESIGN_NAME=merino_top PLATFORM_DIR=$(TOP_PLATFORM) SUMMARY=$(TOP_
   SDC_FILES="$(TOP_FUNC_SDC) $(ECO_SDC)" CLOCK_PERIOD=$(ECO_PERIOD) ECO_DONT_USE="$(TOP_LAYOUT_DONT_USE) SDF*" \
   TOP_LAYER=M7 SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) HOLD_MARGIN=5 HOLD_REPAIR_ARGS="$(PNR_HOLD_REPAIR_ARGS)"
 
-$(ECO_TOP)/round1/merino_top.odb: $(TOP_BUILD)/final.odb $(ECO_TOP_SLICE_LIBS) $(ECO_SCRIPT) $(TOP_FUNC_SDC) $(ECO_SDC)
+ECO_TOP_ROUND_INPUTS = $(ECO_SCRIPT) $(TOP_FUNC_SDC) $(ECO_SDC) $(TOP_SUMMARY)
+
+$(ECO_TOP)/round1.stamp: FORCE | $(TOP_BUILD)/final.odb $(ECO_TOP_SLICE_LIBS)
+	$(call round_stamp,$@,$(ECO_TOP_ENV),$(TOP_BUILD)/final.odb $(ECO_TOP_SLICE_LIBS) $(ECO_TOP_ROUND_INPUTS))
+
+$(ECO_TOP)/round1/merino_top.odb: $(ECO_TOP)/round1.stamp
 	$(call eco_round,$(ECO_TOP_ENV),$(TOP_BUILD)/final.odb,)
 
-$(ECO_TOP)/round2/merino_top.odb: $(ECO_TOP)/round1/merino_top.odb
-	$(call eco_round,$(ECO_TOP_ENV),$<,$(ECO_TOP)/round1/changes.txt)
+$(ECO_TOP)/round2.stamp: FORCE | $(ECO_TOP)/round1/merino_top.odb
+	$(call round_stamp,$@,$(ECO_TOP_ENV),$(addprefix $(ECO_TOP)/round1/,merino_top.odb changes.txt) $(ECO_TOP_ROUND_INPUTS))
 
-$(ECO_TOP)/round3/merino_top.odb: $(ECO_TOP)/round2/merino_top.odb
-	$(call eco_round,$(ECO_TOP_ENV),$<,$(ECO_TOP)/round1/changes.txt $(ECO_TOP)/round2/changes.txt)
+$(ECO_TOP)/round2/merino_top.odb: $(ECO_TOP)/round2.stamp
+	$(call eco_round,$(ECO_TOP_ENV),$(ECO_TOP)/round1/merino_top.odb,$(ECO_TOP)/round1/changes.txt)
+
+$(ECO_TOP)/round3.stamp: FORCE | $(ECO_TOP)/round2/merino_top.odb
+	$(call round_stamp,$@,$(ECO_TOP_ENV),$(addprefix $(ECO_TOP)/round2/,merino_top.odb changes.txt) \
+	  $(ECO_TOP)/round1/changes.txt $(ECO_TOP_ROUND_INPUTS))
+
+$(ECO_TOP)/round3/merino_top.odb: $(ECO_TOP)/round3.stamp
+	$(call eco_round,$(ECO_TOP_ENV),$(ECO_TOP)/round2/merino_top.odb,$(ECO_TOP)/round1/changes.txt $(ECO_TOP)/round2/changes.txt)
 
 # final top
 ECO_TOP_FINAL = $(ECO_TOP)/final

@@ -17,14 +17,28 @@ GRADE_SLICE_ENV = DESIGN_NAME=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) SUMMARY=$(SL
   SDC_FILES="$(SLICE_FUNC_SDC) $(GRADE_SDC) $(GRADE_SLICE_ROUND_SDC)" CLOCK_PERIOD=$(GRADE_PERIOD) ECO_DONT_USE="$(SLICE_LAYOUT_DONT_USE) SDF*" \
   TOP_LAYER=M5 HOLD_MARGIN=5 HOLD_REPAIR_ARGS="$(PNR_HOLD_REPAIR_ARGS)"
 
-$(GRADE_SLICE)/round1/$(SLICE).odb: $(SLICE_FINAL_DEF) $(GRADE_SCRIPT) $(SLICE_FUNC_SDC) $(GRADE_SDC) $(GRADE_SLICE_ROUND_SDC)
-	$(call eco_round,$(GRADE_SLICE_ENV) SETUP_MARGIN=$(word 1,$(GRADE_SLICE_MARGINS)),$(SLICE_RESULTS)/6_final.odb,)
+GRADE_SLICE_ROUND_INPUTS = $(GRADE_SCRIPT) $(SLICE_FUNC_SDC) $(GRADE_SDC) $(GRADE_SLICE_ROUND_SDC) $(SLICE_SCRIPTS)/summary.tcl
+grade_slice_env = $(GRADE_SLICE_ENV) SETUP_MARGIN=$(word $(1),$(GRADE_SLICE_MARGINS))
 
-$(GRADE_SLICE)/round2/$(SLICE).odb: $(GRADE_SLICE)/round1/$(SLICE).odb
-	$(call eco_round,$(GRADE_SLICE_ENV) SETUP_MARGIN=$(word 2,$(GRADE_SLICE_MARGINS)),$<,$(GRADE_SLICE)/round1/changes.txt)
+$(GRADE_SLICE)/round1.stamp: FORCE | $(SLICE_FINAL_DEF)
+	$(call round_stamp,$@,$(call grade_slice_env,1),$(SLICE_RESULTS)/6_final.odb $(GRADE_SLICE_ROUND_INPUTS))
 
-$(GRADE_SLICE)/round3/$(SLICE).odb: $(GRADE_SLICE)/round2/$(SLICE).odb
-	$(call eco_round,$(GRADE_SLICE_ENV) SETUP_MARGIN=$(word 3,$(GRADE_SLICE_MARGINS)),$<,$(GRADE_SLICE)/round1/changes.txt $(GRADE_SLICE)/round2/changes.txt)
+$(GRADE_SLICE)/round1/$(SLICE).odb: $(GRADE_SLICE)/round1.stamp
+	$(call eco_round,$(call grade_slice_env,1),$(SLICE_RESULTS)/6_final.odb,)
+
+$(GRADE_SLICE)/round2.stamp: FORCE | $(GRADE_SLICE)/round1/$(SLICE).odb
+	$(call round_stamp,$@,$(call grade_slice_env,2),$(addprefix $(GRADE_SLICE)/round1/,$(SLICE).odb changes.txt) \
+	  $(GRADE_SLICE_ROUND_INPUTS))
+
+$(GRADE_SLICE)/round2/$(SLICE).odb: $(GRADE_SLICE)/round2.stamp
+	$(call eco_round,$(call grade_slice_env,2),$(GRADE_SLICE)/round1/$(SLICE).odb,$(GRADE_SLICE)/round1/changes.txt)
+
+$(GRADE_SLICE)/round3.stamp: FORCE | $(GRADE_SLICE)/round2/$(SLICE).odb
+	$(call round_stamp,$@,$(call grade_slice_env,3),$(addprefix $(GRADE_SLICE)/round2/,$(SLICE).odb changes.txt) \
+	  $(GRADE_SLICE)/round1/changes.txt $(GRADE_SLICE_ROUND_INPUTS))
+
+$(GRADE_SLICE)/round3/$(SLICE).odb: $(GRADE_SLICE)/round3.stamp
+	$(call eco_round,$(call grade_slice_env,3),$(GRADE_SLICE)/round2/$(SLICE).odb,$(GRADE_SLICE)/round1/changes.txt $(GRADE_SLICE)/round2/changes.txt)
 
 # final slice
 # The last round's layout takes the base's folder names, so that the base's view
@@ -87,14 +101,28 @@ GRADE_TOP_ENV = DESIGN_NAME=merino_top PLATFORM_DIR=$(TOP_PLATFORM) SUMMARY=$(TO
   SDC_FILES="$(TOP_FUNC_SDC) $(GRADE_SDC)" CLOCK_PERIOD=$(GRADE_PERIOD) ECO_DONT_USE="$(TOP_LAYOUT_DONT_USE) SDF*" \
   TOP_LAYER=M7 HOLD_MARGIN=5 HOLD_REPAIR_ARGS="$(PNR_HOLD_REPAIR_ARGS)"
 
-$(GRADE_TOP)/round1/merino_top.odb: $(TOP_BUILD)/final.odb $(GRADE_TOP_SLICE_LIBS) $(GRADE_SCRIPT) $(TOP_FUNC_SDC) $(GRADE_SDC)
-	$(call eco_round,$(GRADE_TOP_ENV) SETUP_MARGIN=$(word 1,$(GRADE_TOP_MARGINS)),$(TOP_BUILD)/final.odb,)
+GRADE_TOP_ROUND_INPUTS = $(GRADE_SCRIPT) $(TOP_FUNC_SDC) $(GRADE_SDC) $(TOP_SUMMARY)
+grade_top_env = $(GRADE_TOP_ENV) SETUP_MARGIN=$(word $(1),$(GRADE_TOP_MARGINS))
 
-$(GRADE_TOP)/round2/merino_top.odb: $(GRADE_TOP)/round1/merino_top.odb
-	$(call eco_round,$(GRADE_TOP_ENV) SETUP_MARGIN=$(word 2,$(GRADE_TOP_MARGINS)),$<,$(GRADE_TOP)/round1/changes.txt)
+$(GRADE_TOP)/round1.stamp: FORCE | $(TOP_BUILD)/final.odb $(GRADE_TOP_SLICE_LIBS)
+	$(call round_stamp,$@,$(call grade_top_env,1),$(TOP_BUILD)/final.odb $(GRADE_TOP_SLICE_LIBS) $(GRADE_TOP_ROUND_INPUTS))
 
-$(GRADE_TOP)/round3/merino_top.odb: $(GRADE_TOP)/round2/merino_top.odb
-	$(call eco_round,$(GRADE_TOP_ENV) SETUP_MARGIN=$(word 3,$(GRADE_TOP_MARGINS)),$<,$(GRADE_TOP)/round1/changes.txt $(GRADE_TOP)/round2/changes.txt)
+$(GRADE_TOP)/round1/merino_top.odb: $(GRADE_TOP)/round1.stamp
+	$(call eco_round,$(call grade_top_env,1),$(TOP_BUILD)/final.odb,)
+
+$(GRADE_TOP)/round2.stamp: FORCE | $(GRADE_TOP)/round1/merino_top.odb
+	$(call round_stamp,$@,$(call grade_top_env,2),$(addprefix $(GRADE_TOP)/round1/,merino_top.odb changes.txt) \
+	  $(GRADE_TOP_ROUND_INPUTS))
+
+$(GRADE_TOP)/round2/merino_top.odb: $(GRADE_TOP)/round2.stamp
+	$(call eco_round,$(call grade_top_env,2),$(GRADE_TOP)/round1/merino_top.odb,$(GRADE_TOP)/round1/changes.txt)
+
+$(GRADE_TOP)/round3.stamp: FORCE | $(GRADE_TOP)/round2/merino_top.odb
+	$(call round_stamp,$@,$(call grade_top_env,3),$(addprefix $(GRADE_TOP)/round2/,merino_top.odb changes.txt) \
+	  $(GRADE_TOP)/round1/changes.txt $(GRADE_TOP_ROUND_INPUTS))
+
+$(GRADE_TOP)/round3/merino_top.odb: $(GRADE_TOP)/round3.stamp
+	$(call eco_round,$(call grade_top_env,3),$(GRADE_TOP)/round2/merino_top.odb,$(GRADE_TOP)/round1/changes.txt $(GRADE_TOP)/round2/changes.txt)
 
 # final top
 GRADE_TOP_FINAL = $(GRADE_TOP)/final

@@ -45,7 +45,19 @@ foreach file $::env(ECO_EARLIER) {
   }
   close $earlier
 }
-set base_instances [expr {[dict size $masters] - $earlier_added}]
+# cells that a functional patch added are neither counted among the level's
+# instances nor as changes, unless a round changes them
+set patched_added 0
+if {[info exists ::env(ECO_PATCH)]} {
+  foreach file $::env(ECO_PATCH) {
+    set patched [open $file]
+    foreach line [split [read $patched] \n] {
+      if {[lindex $line 0] eq "added"} { incr patched_added }
+    }
+    close $patched
+  }
+}
+set base_instances [expr {[dict size $masters] - $earlier_added - $patched_added}]
 set cap [expr {int(0.03 * $base_instances)}]
 
 # repair by sizes, thresholds and buffers only
@@ -114,6 +126,9 @@ dict for {net_name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+set rerouted [open $out/nets.txt w]
+foreach net_name [lsort [dict keys $nets]] { puts $rerouted $net_name }
+close $rerouted
 global_route -end_incremental
 if {$count} {
   detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 \

@@ -3,7 +3,7 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_SCRIPTS = flow/handoff
 HANDOFF_CHECK = $(HANDOFF)/check
 HANDOFF_FAULT = $(HANDOFF)/fault
-HANDOFF_REVISIONS = base eco grade
+HANDOFF_REVISIONS = base eco grade blackhole blackhole-eco blackhole-grade
 HANDOFF_LEVELS = $(SLICE) merino_top
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
@@ -67,6 +67,41 @@ $(GRADE_TOP_VIEWS)/merino_top.v $(GRADE_TOP_VIEWS)/merino_top.spef: $(GRADE_TOP_
 	@mkdir -p $(@D)
 	cp $(GRADE_TOP_FINAL)/$* $@
 
+# views of the patched tops
+# The top's layout is the released one, so its abstract is too. Its timing models
+# take the patched slice's views of the revision.
+BLACKHOLE_TOP_ODB_base = $(TOP_BUILD)/final.odb
+BLACKHOLE_TOP_ODB_eco = $(ECO_TOP_FINAL)/merino_top.odb
+BLACKHOLE_TOP_ODB_grade = $(GRADE_TOP_FINAL)/merino_top.odb
+BLACKHOLE_TOP_RELEASED_VIEWS_base = $(TOP_VIEWS)
+BLACKHOLE_TOP_RELEASED_VIEWS_eco = $(ECO_TOP_VIEWS)
+BLACKHOLE_TOP_RELEASED_VIEWS_grade = $(GRADE_TOP_VIEWS)
+BLACKHOLE_TOP_VIEWS_SDC_base = $(TOP_VIEWS_SDC)
+BLACKHOLE_TOP_VIEWS_SDC_eco = $(ECO_TOP_VIEWS_SDC)
+BLACKHOLE_TOP_VIEWS_SDC_grade = $(GRADE_TOP_VIEWS_SDC)
+
+define blackhole_top_views
+BLACKHOLE_TOP_VIEWS_$(1) = $(BLACKHOLE_BUILD)/$(1)/merino_top/views
+
+$$(BLACKHOLE_TOP_VIEWS_$(1))/merino_top.lef: $(BLACKHOLE_TOP_RELEASED_VIEWS_$(1))/merino_top.lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$(BLACKHOLE_TOP_VIEWS_$(1))/merino_top_%.lib: $$(BLACKHOLE_TOP_FINAL_$(1))/merino_top.def $(BLACKHOLE_TOP_VIEWS_SDC_$(1)) \
+  $$(BLACKHOLE_VIEWS_$(1))/$(SLICE)_%.lib $(TOP_SCRIPTS)/views_lib.tcl
+	@mkdir -p $$(@D)
+	IN=$(BLACKHOLE_TOP_ODB_$(1)) CORNER_LIBS="$$(strip $$(call top_libs,$$*)) $$(BLACKHOLE_VIEWS_$(1))/$(SLICE)_$$*.lib" \
+	  VIEWS_SDC=$(BLACKHOLE_TOP_VIEWS_SDC_$(1)) CLOCK_PERIOD=$(BLACKHOLE_PERIOD_$(1)) \
+	  SPEF=$$(BLACKHOLE_TOP_FINAL_$(1))/merino_top.spef PLATFORM_DIR=$(TOP_PLATFORM) VIEWS_DIR=$$(@D) VIEWS_CORNER=$$* \
+	  $(PNR_RUN) $(TOP_SCRIPTS)/views_lib.tcl > $$(@D)/views_$$*.log 2>&1 || { tail -n 40 $$(@D)/views_$$*.log; exit 1; }
+
+$$(BLACKHOLE_TOP_VIEWS_$(1))/merino_top.v $$(BLACKHOLE_TOP_VIEWS_$(1))/merino_top.spef: $$(BLACKHOLE_TOP_VIEWS_$(1))/%: \
+  $$(BLACKHOLE_TOP_FINAL_$(1))/merino_top.def
+	@mkdir -p $$(@D)
+	cp $$(BLACKHOLE_TOP_FINAL_$(1))/$$* $$@
+endef
+$(foreach revision,$(BLACKHOLE_REVISIONS),$(eval $(call blackhole_top_views,$(revision))))
+
 # sources of each revision
 HANDOFF_base_$(SLICE)_GDS = $(SLICE_FINAL_GDS)
 HANDOFF_base_$(SLICE)_VIEWS = $(SLICE_ABSTRACT)
@@ -80,6 +115,23 @@ HANDOFF_grade_$(SLICE)_GDS = $(GRADE_SLICE_GDS)
 HANDOFF_grade_$(SLICE)_VIEWS = $(GRADE_SLICE_VIEWS)
 HANDOFF_grade_merino_top_GDS = $(GRADE_TOP_GDS)
 HANDOFF_grade_merino_top_VIEWS = $(GRADE_TOP_VIEWS)
+HANDOFF_base_$(SLICE)_DEF = $(SLICE_FINAL_DEF)
+HANDOFF_base_merino_top_DEF = $(TOP_FINAL_DEF)
+HANDOFF_eco_$(SLICE)_DEF = $(ECO_SLICE_DEF)
+HANDOFF_eco_merino_top_DEF = $(ECO_TOP_DEF)
+HANDOFF_grade_$(SLICE)_DEF = $(GRADE_SLICE_DEF)
+HANDOFF_grade_merino_top_DEF = $(GRADE_TOP_DEF)
+
+# patched revisions, whose base and 1.0 GHz slices are one layout
+HANDOFF_PATCHED = blackhole:base blackhole-eco:eco blackhole-grade:grade
+$(foreach pair,$(HANDOFF_PATCHED),$(eval revision = $(word 1,$(subst :, ,$(pair)))) $(eval source = $(word 2,$(subst :, ,$(pair)))) \
+  $(eval HANDOFF_$(revision)_$(SLICE)_GDS = $(BLACKHOLE_LAYOUT_DIR_$(source))/final/$(SLICE).gds) \
+  $(eval HANDOFF_$(revision)_$(SLICE)_DEF = $(BLACKHOLE_LAYOUT_DIR_$(source))/final/$(SLICE).def) \
+  $(eval HANDOFF_$(revision)_$(SLICE)_VIEWS = $(BLACKHOLE_VIEWS_$(source))) \
+  $(eval HANDOFF_$(revision)_merino_top_GDS = $(BLACKHOLE_TOP_FINAL_$(source))/merino_top.gds) \
+  $(eval HANDOFF_$(revision)_merino_top_DEF = $(BLACKHOLE_TOP_FINAL_$(source))/merino_top.def) \
+  $(eval HANDOFF_$(revision)_merino_top_VIEWS = $(BLACKHOLE_TOP_VIEWS_$(source))) \
+  $(eval HANDOFF_$(revision)_PERIOD = $(BLACKHOLE_PERIOD_$(source))))
 
 # clock periods that the read check expects
 HANDOFF_base_PERIOD = 1040
@@ -88,10 +140,10 @@ HANDOFF_grade_PERIOD = $(GRADE_PERIOD)
 HANDOFF_SHIFT_PERIOD = 10000
 
 # handoff_files: revision, level
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(2),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(2),.gds .def .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-# The ECO keeps every flop, so both revisions shift through the base's chains.
+# The ECOs and the patch keep every flop, so every revision shifts through the base's chains.
 HANDOFF_$(SLICE)_CHAINS = $(SLICE_FINAL)/$(SLICE).scan_chains.txt
 HANDOFF_merino_top_CHAINS = $(TOP_FINAL)/merino_top.scan_chains.txt
 
@@ -104,8 +156,9 @@ handoff_slice_files = $(if $(filter $(SLICE),$(2)),,$(HANDOFF)/$(1)/$(SLICE).lef
 
 # the func mode of each later revision runs at its own period, with the uncertainty file
 # handoff_constraints: revision, level, mode
-handoff_constraints = constraints/$(2)_$(3).sdc $(if $(filter eco-func grade-func,$(1)-$(3)),$(ECO_SDC))
-handoff_period_env = $(if $(filter eco-func grade-func,$(1)-$(2)),CLOCK_PERIOD=$(HANDOFF_$(1)_PERIOD))
+HANDOFF_LATER_FUNC = eco-func grade-func blackhole-eco-func blackhole-grade-func
+handoff_constraints = constraints/$(2)_$(3).sdc $(if $(filter $(HANDOFF_LATER_FUNC),$(1)-$(3)),$(ECO_SDC))
+handoff_period_env = $(if $(filter $(HANDOFF_LATER_FUNC),$(1)-$(2)),CLOCK_PERIOD=$(HANDOFF_$(1)_PERIOD))
 handoff_period = $(if $(filter func,$(2)),$(HANDOFF_$(1)_PERIOD),$(HANDOFF_SHIFT_PERIOD))
 
 # handoff_read_env: revision, level, corner, mode
@@ -121,6 +174,10 @@ handoff_mode = $(word 2,$(subst _, ,$*))
 # handoff_level: revision, level
 define handoff_level
 $(HANDOFF)/$(1)/$(2).gds: $(HANDOFF_$(1)_$(2)_GDS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2).def: $(HANDOFF_$(1)_$(2)_DEF)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 

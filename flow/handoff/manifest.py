@@ -37,6 +37,7 @@ def conditions(name):
 contents = {}
 for level in args.levels:
     contents[f"{level}.gds"] = "layout, GDSII, with the kit's cells merged and the SRAMs as empty cells"
+    contents[f"{level}.def"] = "routed layout, DEF, with fill and tap cells"
     contents[f"{level}.lef"] = "abstract, LEF: size, pins and routing obstructions"
     contents[f"{level}.v"] = "gate-level netlist of the routed layout, without fill and tap cells"
     contents[f"{level}.scan_chains.txt"] = "scan chains from scan input to output, each flop with its edge"
