@@ -15,6 +15,54 @@ merino_slice,setup_slack_ns,0.097738
 merino_slice,synth_cells,6811
 merino_slice,timed_endpoints,10476
 merino_slice,wire_length_um,142013
+merino_slice-blackhole,bench_latency_cycles,22
+merino_slice-blackhole,bench_lookup_slots_pct,100
+merino_slice-blackhole,bench_workload_end_ns,6458.8
+merino_slice-blackhole,bench_workload_start_ns,2298.8
+merino_slice-blackhole,cell_area_um2,1438.42
+merino_slice-blackhole,core_area_um2,18579.5
+merino_slice-blackhole,die_area_um2,18639.7
+merino_slice-blackhole,excepted_endpoints,0
+merino_slice-blackhole,exceptions,2
+merino_slice-blackhole,hold_slack_ns,0.009152
+merino_slice-blackhole,period_ns,1.04
+merino_slice-blackhole,power_mw,72.3904
+merino_slice-blackhole,setup_slack_ns,0.097737
+merino_slice-blackhole,synth_cells,6879
+merino_slice-blackhole,timed_endpoints,10476
+merino_slice-blackhole,wire_length_um,142496
+merino_slice-blackhole-eco,bench_latency_cycles,22
+merino_slice-blackhole-eco,bench_lookup_slots_pct,100
+merino_slice-blackhole-eco,bench_workload_end_ns,6210.4
+merino_slice-blackhole-eco,bench_workload_start_ns,2210.4
+merino_slice-blackhole-eco,cell_area_um2,1438.42
+merino_slice-blackhole-eco,core_area_um2,18579.5
+merino_slice-blackhole-eco,die_area_um2,18639.7
+merino_slice-blackhole-eco,excepted_endpoints,0
+merino_slice-blackhole-eco,exceptions,2
+merino_slice-blackhole-eco,hold_slack_ns,0.009152
+merino_slice-blackhole-eco,period_ns,1
+merino_slice-blackhole-eco,power_mw,73.7838
+merino_slice-blackhole-eco,setup_slack_ns,0.068901
+merino_slice-blackhole-eco,synth_cells,6879
+merino_slice-blackhole-eco,timed_endpoints,10476
+merino_slice-blackhole-eco,wire_length_um,142496
+merino_slice-blackhole-grade,bench_latency_cycles,22
+merino_slice-blackhole-grade,bench_lookup_slots_pct,100
+merino_slice-blackhole-grade,bench_workload_end_ns,5403
+merino_slice-blackhole-grade,bench_workload_start_ns,1923
+merino_slice-blackhole-grade,cell_area_um2,1438.45
+merino_slice-blackhole-grade,core_area_um2,18579.5
+merino_slice-blackhole-grade,die_area_um2,18639.7
+merino_slice-blackhole-grade,excepted_endpoints,0
+merino_slice-blackhole-grade,exceptions,2
+merino_slice-blackhole-grade,hold_slack_ns,0.009159
+merino_slice-blackhole-grade,period_ns,0.87
+merino_slice-blackhole-grade,power_mw,79.1993
+merino_slice-blackhole-grade,setup_slack_ns,0.01078
+merino_slice-blackhole-grade,synth_cells,6879
+merino_slice-blackhole-grade,timed_endpoints,10476
+merino_slice-blackhole-grade,wire_length_um,142514
 merino_slice-eco,bench_latency_cycles,22
 merino_slice-eco,bench_lookup_slots_pct,100
 merino_slice-eco,bench_workload_end_ns,6210.4
@@ -64,6 +112,57 @@ merino_top,setup_slack_ns,0.092775
 merino_top,synth_cells,1107
 merino_top,timed_endpoints,5460
 merino_top,wire_length_um,100650
+merino_top-blackhole,bench_latency_cycles,22
+merino_top-blackhole,bench_lookup_slots_pct,100
+merino_top-blackhole,bench_workload_end_ns,6458.8
+merino_top-blackhole,bench_workload_start_ns,2298.8
+merino_top-blackhole,cell_area_um2,382.215
+merino_top-blackhole,core_area_um2,182833
+merino_top-blackhole,die_area_um2,183773
+merino_top-blackhole,excepted_endpoints,4
+merino_top-blackhole,exceptions,6
+merino_top-blackhole,hold_slack_ns,0.009037
+merino_top-blackhole,max_delays_ns,1.04
+merino_top-blackhole,period_ns,1.04
+merino_top-blackhole,power_mw,579.977
+merino_top-blackhole,setup_slack_ns,0.092775
+merino_top-blackhole,synth_cells,1107
+merino_top-blackhole,timed_endpoints,5460
+merino_top-blackhole,wire_length_um,100650
+merino_top-blackhole-eco,bench_latency_cycles,22
+merino_top-blackhole-eco,bench_lookup_slots_pct,100
+merino_top-blackhole-eco,bench_workload_end_ns,6210.4
+merino_top-blackhole-eco,bench_workload_start_ns,2210.4
+merino_top-blackhole-eco,cell_area_um2,382.215
+merino_top-blackhole-eco,core_area_um2,182833
+merino_top-blackhole-eco,die_area_um2,183773
+merino_top-blackhole-eco,excepted_endpoints,4
+merino_top-blackhole-eco,exceptions,6
+merino_top-blackhole-eco,hold_slack_ns,0.009037
+merino_top-blackhole-eco,max_delays_ns,2.04
+merino_top-blackhole-eco,period_ns,1
+merino_top-blackhole-eco,power_mw,591.158
+merino_top-blackhole-eco,setup_slack_ns,0.069575
+merino_top-blackhole-eco,synth_cells,1107
+merino_top-blackhole-eco,timed_endpoints,5460
+merino_top-blackhole-eco,wire_length_um,100650
+merino_top-blackhole-grade,bench_latency_cycles,22
+merino_top-blackhole-grade,bench_lookup_slots_pct,100
+merino_top-blackhole-grade,bench_workload_end_ns,5403
+merino_top-blackhole-grade,bench_workload_start_ns,1923
+merino_top-blackhole-grade,cell_area_um2,382.55
+merino_top-blackhole-grade,core_area_um2,182833
+merino_top-blackhole-grade,die_area_um2,183773
+merino_top-blackhole-grade,excepted_endpoints,4
+merino_top-blackhole-grade,exceptions,6
+merino_top-blackhole-grade,hold_slack_ns,0.00932
+merino_top-blackhole-grade,max_delays_ns,1.91
+merino_top-blackhole-grade,period_ns,0.87
+merino_top-blackhole-grade,power_mw,634.615
+merino_top-blackhole-grade,setup_slack_ns,0.002592
+merino_top-blackhole-grade,synth_cells,1107
+merino_top-blackhole-grade,timed_endpoints,5460
+merino_top-blackhole-grade,wire_length_um,100650
 merino_top-eco,bench_latency_cycles,22
 merino_top-eco,bench_lookup_slots_pct,100
 merino_top-eco,bench_workload_end_ns,6210.4

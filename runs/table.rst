@@ -67,4 +67,14 @@ rel-gt1  top          release      +2.6     0        +9.3     0          0      
 drc-gs   slice        drc, seeds   n/a      n/a      n/a      n/a        0         870 ps, seeds 2 to 5, PASS
 drc-gt   top          drc, seeds   n/a      n/a      n/a      n/a        0         870 ps, seeds 2 and 3, PASS
 r1.1     both         release 1.1  +2.6     0        +9.0     0          0         worst of six, PASS
+pb-1     slice        patch        +52.5    0        +9.3     0          0         1,000 ps, 98 cells added
+pg-1     slice        patch        -76.3    -459.4   +9.3     0          0         870 ps, 98 cells added
+pg-1     slice        round 3      +3.0     0        +9.3     0          0         870 ps, 21 cells resized
+tb-r11   slice        bench        n/a      n/a      n/a      n/a        n/a       new rule on 1.1 RTL, 10 cases fail
+so-bs1   slice        sign-off     +97.7    0        +9.2     0          0         patched, 1,040 ps, PASS
+so-bt1   top          sign-off     +92.8    0        +9.0     0          0         patched, 1,040 ps, PASS
+so-bes1  slice        sign-off     +68.9    0        +9.2     0          0         patched, 1,000 ps, PASS
+so-bet1  top          sign-off     +69.6    0        +9.0     0          0         patched, 1,000 ps, PASS
+so-bgs1  slice        sign-off     +10.8    0        +9.2     0          0         patched, 870 ps, PASS
+so-bgt1  top          sign-off     +2.6     0        +9.3     0          0         patched, 870 ps, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
