@@ -309,3 +309,7 @@ handoff-check-fault: $(call handoff_files,base,merino_top) $(call handoff_slice_
 	$(call handoff_layout_fault,lef-size,size:)
 	$(call handoff_layout_fault,lef-drop,counts:)
 	@echo "handoff-check-fault: each of the 13 faults gave its FAIL line"
+
+# the patched tops' views are kept, so that a second run finds them
+.SECONDARY: $(foreach revision,$(BLACKHOLE_REVISIONS),$(foreach view,merino_top.lef merino_top.v merino_top.spef \
+  $(foreach corner,$(TOP_CORNERS),merino_top_$(corner).lib),$(BLACKHOLE_TOP_VIEWS_$(revision))/$(view)))
