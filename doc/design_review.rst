@@ -225,8 +225,8 @@ them from row 8 of the table above.
      - The release run serves as the recorded whole runs. The release bars
        and the runs of the release 1.1 revisions then run side by side in the
        same clone, on the layouts that it built.
-     - the wall times in the release 1.2 record ([figure: wall times of the
-       release 1.2 runs])
+     - the wall times in the release 1.2 record (51 min for ``make signoff``,
+       then 71 and 56 min side by side)
 
 Lesser points taken into the change:
 

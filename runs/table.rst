@@ -77,4 +77,6 @@ so-bes1  slice        sign-off     +68.9    0        +9.2     0          0      
 so-bet1  top          sign-off     +69.6    0        +9.0     0          0         patched, 1,000 ps, PASS
 so-bgs1  slice        sign-off     +10.8    0        +9.2     0          0         patched, 870 ps, PASS
 so-bgt1  top          sign-off     +2.6     0        +9.3     0          0         patched, 870 ps, PASS
+rel-b    both         release      +2.6     0        +9.0     0          0         patched bars, six PASS
+r1.2     both         release 1.2  +2.6     0        +9.0     0          0         worst of twelve, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
