@@ -49,10 +49,8 @@ release 1.1 GDS files, and all six (release 1.0's base layouts among them)
 have the sha256 of release 1.1's. The record check of the release 1.1 runs
 passed, so their figures did not move with the new bench.
 
-``make handoff`` was started in the clone after these runs and had not
-ended when this record was written, so the hand-off of release 1.2 rests on
-the same target's run in the working build (600 items passed, on layouts
-with the same sha256), not on the release clone.
+``make handoff`` then ran in the clone and passed all 600 items of its read
+check, for the six hand-off folders, each with a DEF of both levels.
 
 The README's figures
 --------------------
