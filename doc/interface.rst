@@ -59,7 +59,8 @@ bits    field      meaning
 ======= ========== =====================================================
 23:8    tag        the request's tag
 7:6     outcome    0 forward, 1 drop, 2 miss (3 is never sent)
-5:0     attachment the winner's attachment for forward, 0 otherwise
+5:0     attachment the winner's attachment for forward, its drop reason for drop
+                   (release 1.3; 0 in releases 1.1 and 1.2), 0 for miss
 ======= ========== =====================================================
 
 Every response is presented exactly 22 edges after the edge that accepted its
@@ -185,12 +186,13 @@ winner is decided by these rules in order:
 4. the lower record number.
 
 A static or propagated winner gives outcome forward with its attachment. A
-blackhole winner gives outcome drop.
+blackhole winner gives outcome drop, with its drop reason (see `Drop reason`_).
 
 Rule 2 puts a blackhole record ahead of a static record of the same length,
 so a table that holds both for one prefix drops the traffic whatever the order
 and origin classes of the records. This rule holds in the three revisions that
-release 1.2 adds (at 1,040 ps, 1,000 ps and 870 ps). The revisions of release
+release 1.2 adds (at 1,040 ps, 1,000 ps and 870 ps) and in the six of
+release 1.3. The revisions of release
 1.1, which release 1.2 still contains, keep the earlier rule 2, in which static
 and blackhole records rank equally before propagated ones and rules 3 and 4
 decide between them.
@@ -200,6 +202,23 @@ the earlier rule is a static record of the same length as an eligible
 blackhole record. Such a lookup gives outcome drop, with attachment 0, under
 the new rule. Every other response, and its timing, is the same under both
 rules.
+
+Drop reason
+~~~~~~~~~~~
+
+In the revisions of release 1.3, a drop response carries the winning blackhole
+record's attachment field (bits 5:0 of the record) in its bits 5:0, as the drop
+reason by which the pipelines count drops. Software may give each blackhole
+record any value from 0 to 63 there. The field is that of the record that wins
+by the rules above, so of several blackhole records of one length the origin
+rank and then the record number decide which field is returned. A kind-3 record
+is never eligible, so its field never appears.
+
+The revisions of releases 1.1 and 1.2, which release 1.3 still contains, return
+0 in bits 5:0 of every drop response. Forward and miss responses, the outcome,
+the selection, the latency and the port timing are the same in all three
+releases, so only drop responses whose winning record has a non-zero field
+differ between releases 1.2 and 1.3.
 
 Outcome
 ~~~~~~~
