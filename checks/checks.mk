@@ -142,19 +142,37 @@ check-vt-fault:
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-vt VT_SLICE_DEF=$(CHECK_FAULTS)/merino_slice.def VT_OUT=$(CHECK_FAULTS)/vt
 	grep '^FAIL logic cells' $(CHECK_FAULTS)/vt/slice.log
 
-# the bench with the new selection rule must fail on the release 1.1 rtl, in the ten
-# select cases where the rules differ and nowhere else
+# bench_miss: output folder, design file, its release, the release to model, run name
+# The bench models a later release than the rtl that the design file names, so it
+# must fail, and only where the two releases answer differently.
+define bench_miss
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	python3 -c 'import json, os, sys; d = json.load(open("$(2)")); \
+	  missing = [f for f in d["files"] + d["bench"]["files"] if not os.path.exists(f)]; \
+	  missing and sys.exit("FAIL missing: " + " ".join(missing)); \
+	  d["bench"]["defines"] == ["MERINO_RELEASE_$(3)"] or sys.exit("FAIL defines are %s" % d["bench"]["defines"]); \
+	  d["bench"]["defines"] = ["MERINO_RELEASE_$(4)"]; print(json.dumps(d, indent=2))' > $(1)/design.json
+	sed -e '1,/^\[/{/^name = /d}' -e 's|^design = .*|name = "$(5)"\ndesign = "$(1)/design.json"|' \
+	  signoff/$(basename $(notdir $(2))).toml > $(1)/signoff.toml
+	! $(SIGNOFF) run $(1)/signoff.toml --only design,bench -j $(SIGNOFF_THREADS) --out $(1)/out > $(1)/signoff.log 2>&1
+	grep -h '^CASE FAIL' $(1)/out/bench/run.test=select.log
+endef
+
+# release 1.2 bench on the release 1.1 rtl: the ten select cases where rule 2 differs
 RULE_MISS = $(CHECKS)/rule_miss
 
-.PHONY: check-rule-miss
+.PHONY: check-rule-miss check-reason-miss
 check-rule-miss:
-	@rm -rf $(RULE_MISS)
-	@mkdir -p $(RULE_MISS)
-	python3 -c 'import json; d = json.load(open("designs/merino_slice.json")); del d["bench"]["defines"]; print(json.dumps(d, indent=2))' \
-	  > $(RULE_MISS)/merino_slice.json
-	sed 's|^design = .*|name = "merino_slice-rule-miss"\ndesign = "$(RULE_MISS)/merino_slice.json"|' signoff/merino_slice.toml \
-	  > $(RULE_MISS)/merino_slice.toml
-	! $(SIGNOFF) run $(RULE_MISS)/merino_slice.toml --only design,bench -j $(THREADS) --out $(RULE_MISS)/out > $(RULE_MISS)/signoff.log 2>&1
-	grep -h '^CASE FAIL' $(RULE_MISS)/out/bench/run.test=select.log
+	$(call bench_miss,$(RULE_MISS),designs/merino_slice.json,1_1,1_2,merino_slice-rule-miss)
 	test "$$(grep -c '^CASE FAIL' $(RULE_MISS)/out/bench/run.test=select.log)" = 10
-	! grep -h '^mismatch' $(RULE_MISS)/out/bench/run.*.log | grep -v -e 'static and blackhole tie' -e ', case '
+	awk -v kind=rule -f checks/bench_miss.awk $(RULE_MISS)/out/bench/run.*.log
+
+# release 1.3 bench on the release 1.2 rtl: the select cases whose winning blackhole
+# has a field other than 0, and drops of the same kind in the other runs
+REASON_MISS = $(CHECKS)/reason_miss
+
+check-reason-miss:
+	$(call bench_miss,$(REASON_MISS),designs/merino_slice_blackhole.json,1_2,1_3,merino_slice-reason-miss)
+	test "$$(grep -c '^CASE FAIL' $(REASON_MISS)/out/bench/run.test=select.log)" = 30
+	awk -v kind=reason -f checks/bench_miss.awk $(REASON_MISS)/out/bench/run.*.log

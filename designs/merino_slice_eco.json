@@ -46,7 +46,7 @@
     ],
     "inc": [],
     "defines": [
-      "MERINO_BLACKHOLE_EQUALS_STATIC"
+      "MERINO_RELEASE_1_1"
     ],
     "data": [],
     "seconds": 40,

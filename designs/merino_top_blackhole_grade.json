@@ -14,7 +14,7 @@
     "rtl/merino_root.v",
     "rtl/merino_level.v",
     "rtl/merino_result.v",
-    "rtl/blackhole/merino_select.v",
+    "build/rtl/1.2/merino_select.v",
     "rtl/merino_slice.v",
     "rtl/merino_reset_sync.v",
     "rtl/merino_parser.v",
@@ -45,6 +45,9 @@
       "tb/merino_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "MERINO_RELEASE_1_2"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

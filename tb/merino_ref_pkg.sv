@@ -27,12 +27,29 @@ package merino_ref_pkg;
   localparam bit [1:0] COMMAND_WRITE = 2'd0;
   localparam bit [1:0] COMMAND_COMMIT = 2'd1;
 
-  // selection rule 2 of the design under test
-`ifdef MERINO_BLACKHOLE_EQUALS_STATIC
-  localparam bit BLACKHOLE_FIRST = 1'b0;
+  // release of the design under test, named by exactly one define
+`ifdef MERINO_RELEASE_1_1
+  localparam int RELEASE_1_1 = 1;
 `else
-  localparam bit BLACKHOLE_FIRST = 1'b1;
+  localparam int RELEASE_1_1 = 0;
 `endif
+`ifdef MERINO_RELEASE_1_2
+  localparam int RELEASE_1_2 = 1;
+`else
+  localparam int RELEASE_1_2 = 0;
+`endif
+`ifdef MERINO_RELEASE_1_3
+  localparam int RELEASE_1_3 = 1;
+`else
+  localparam int RELEASE_1_3 = 0;
+`endif
+  localparam int RELEASES_NAMED = RELEASE_1_1 + RELEASE_1_2 + RELEASE_1_3;
+  localparam string RELEASE_NAME = RELEASE_1_1 != 0 ? "1.1" : RELEASE_1_2 != 0 ? "1.2" : "1.3";
+
+  // rule 2 puts blackhole before static from release 1.2, and a drop carries
+  // the record's field from release 1.3
+  localparam bit BLACKHOLE_FIRST = RELEASE_1_2 != 0 || RELEASE_1_3 != 0;
+  localparam bit DROP_REASON = RELEASE_1_3 != 0;
 
   typedef struct {
     int accepted;
@@ -40,12 +57,14 @@ package merino_ref_pkg;
     bit [15:0] tag;
     bit [1:0] outcome;
     bit [5:0] attachment;
+    bit [5:0] field;
     bit known;
     int route_table;
     bit tie;
     bit rules_differ;
-    bit [1:0] other_outcome;
-    bit [5:0] other_attachment;
+    bit [7:0] other_rule;
+    bit reasons_differ;
+    bit [7:0] other_reason;
   } response_t;
 
   typedef struct {
@@ -337,6 +356,13 @@ package merino_ref_pkg;
       return challenger_rank < holder_rank;
     endfunction
 
+    // outcome and attachment of a winning record
+    function bit [7:0] answer(bit [16:0] record, bit drop_reason);
+      if (record[15:14] == KIND_BLACKHOLE)
+        return {OUTCOME_DROP, drop_reason ? record[5:0] : 6'd0};
+      return {OUTCOME_FORWARD, record[5:0]};
+    endfunction
+
     function response_t evaluate(bit [55:0] word, int n);
       response_t response;
       bit [5:0] source;
@@ -361,12 +387,14 @@ package merino_ref_pkg;
       response.tag = word[53:38];
       response.outcome = OUTCOME_MISS;
       response.attachment = '0;
+      response.field = '0;
       response.known = 1;
       response.route_table = -1;
       response.tie = 0;
       response.rules_differ = 0;
-      response.other_outcome = OUTCOME_MISS;
-      response.other_attachment = '0;
+      response.other_rule = {OUTCOME_MISS, 6'd0};
+      response.reasons_differ = 0;
+      response.other_reason = {OUTCOME_MISS, 6'd0};
       if (word[55:54] != OPCODE_LOOKUP)
         return response;
 
@@ -467,20 +495,14 @@ package merino_ref_pkg;
       if (winner < 0)
         return response;
       response.tie = static_lengths[best[11:6]] && blackhole_lengths[best[11:6]];
-      if (other_best[15:14] == KIND_BLACKHOLE) begin
-        response.other_outcome = OUTCOME_DROP;
-      end else begin
-        response.other_outcome = OUTCOME_FORWARD;
-        response.other_attachment = other_best[5:0];
-      end
-      if (best[15:14] == KIND_BLACKHOLE) begin
-        response.outcome = OUTCOME_DROP;
-      end else begin
-        response.outcome = OUTCOME_FORWARD;
-        response.attachment = best[5:0];
-      end
-      response.rules_differ = {response.outcome, response.attachment} !=
-                              {response.other_outcome, response.other_attachment};
+      {response.outcome, response.attachment} = answer(best, DROP_REASON);
+      response.field = best[5:0];
+
+      // the answers under the other rule 2 and the other drop reason
+      response.other_rule = answer(other_best, DROP_REASON);
+      response.other_reason = answer(best, !DROP_REASON);
+      response.rules_differ = {response.outcome, response.attachment} != response.other_rule;
+      response.reasons_differ = {response.outcome, response.attachment} != response.other_reason;
       return response;
     endfunction
 

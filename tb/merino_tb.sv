@@ -6,6 +6,7 @@ module merino_tb;
 
   localparam int MAX_ERRORS = 20;
   localparam int TIE_REPORTS = 5;
+  localparam int REASON_REPORTS = 5;
   localparam int WATCHDOG_CYCLES = 120000;
   localparam int SETTLE_LIMIT = 6000;
 
@@ -723,12 +724,16 @@ module merino_tb;
     int checked;
     int wrong;
     int differ;
+    int reasons;
   } named_case_t;
 
   named_case_t named_cases [$];
   int tie_count;
   int tie_wrong;
   int differ_count;
+  int reason_count;
+  int reason_wrong;
+  int drop_fields [3];
 
   int errors;
   int latency_max;
@@ -788,6 +793,7 @@ module merino_tb;
     named.checked = 0;
     named.wrong = 0;
     named.differ = 0;
+    named.reasons = 0;
     named_cases.push_back(named);
   endfunction
 
@@ -806,20 +812,30 @@ module merino_tb;
     return found;
   endfunction
 
-  // a named case reports its first wrong response and a tie its first few,
-  // and both count the others
-  function automatic void wrong_response(int named, response_t response, string message);
+  // a named case reports its first wrong response, and a response that the
+  // other rule 2 or the other drop reason explains reports its first few, as a
+  // tie or a drop reason; all of them count the others
+  function automatic void wrong_response(int named, response_t response, bit [23:0] observed, string message);
+    bit as_other_rule;
+    bit as_other_reason;
+    as_other_rule = response.rules_differ && observed === {response.tag, response.other_rule};
+    as_other_reason = response.reasons_differ && observed === {response.tag, response.other_reason};
     if (response.rules_differ)
-      message = $sformatf("%s (the other rule 2 gives %h)", message,
-                          {response.tag, response.other_outcome, response.other_attachment});
+      message = $sformatf("%s (the other rule 2 gives %h)", message, {response.tag, response.other_rule});
+    if (response.reasons_differ)
+      message = $sformatf("%s (the other drop reason gives %h)", message, {response.tag, response.other_reason});
     if (named >= 0) begin
       named_cases[named].wrong++;
       if (named_cases[named].wrong == 1)
         report($sformatf("%s, case %s", message, named_cases[named].name));
-    end else if (response.tie) begin
+    end else if (response.tie && as_other_rule) begin
       tie_wrong++;
       if (tie_wrong <= TIE_REPORTS)
         report($sformatf("%s, static and blackhole tie", message));
+    end else if (as_other_reason) begin
+      reason_wrong++;
+      if (reason_wrong <= REASON_REPORTS)
+        report($sformatf("%s, drop reason", message));
     end else begin
       fail(message);
     end
@@ -966,11 +982,17 @@ module merino_tb;
           named_cases[named].checked++;
           if (response.rules_differ)
             named_cases[named].differ++;
+          if (response.reasons_differ)
+            named_cases[named].reasons++;
         end
         if (response.tie)
           tie_count++;
         if (response.rules_differ)
           differ_count++;
+        if (response.reasons_differ)
+          reason_count++;
+        if (response.outcome == OUTCOME_DROP)
+          drop_fields[response.field == 0 ? 0 : response.field == 63 ? 1 : 2]++;
         word = {response.tag, response.outcome, response.attachment};
         if (n - response.accepted != LATENCY)
           fail($sformatf("pipeline %0d response to the request of edge %0d after %0d edges", p,
@@ -979,8 +1001,9 @@ module merino_tb;
           fail($sformatf("pipeline %0d request of edge %0d reads a word the bench never wrote", p,
                          response.accepted));
         else if (rsp_data[24 * p +: 24] !== word)
-          wrong_response(named, response, $sformatf("pipeline %0d request %h of edge %0d: response %h, expected %h", p,
-                                                    response.request, response.accepted, rsp_data[24 * p +: 24], word));
+          wrong_response(named, response, rsp_data[24 * p +: 24],
+                         $sformatf("pipeline %0d request %h of edge %0d: response %h, expected %h", p,
+                                   response.request, response.accepted, rsp_data[24 * p +: 24], word));
         last_response[p] = rsp_data[24 * p +: 24];
         last_known[p] = 1;
       end else if (rsp_valid[p] !== 1'b0) begin
@@ -1302,7 +1325,7 @@ module merino_tb;
     propagation[27] = 1'b0;
     propagation[45] = 1'b0;
 
-    for (int c = 0; c < 35; c++) begin
+    for (int c = 0; c < 49; c++) begin
       string name;
       name = $sformatf("select %0d", c);
       records.delete();
@@ -1493,6 +1516,103 @@ module merino_tb;
           records.push_back(trie.record(1, KIND_STATIC, 2, 24, 19));
           records.push_back(trie.record(1, KIND_BLACKHOLE, 0, 24, 20));
         end
+
+        // the winning blackhole's field, with shorter records beside it
+        35: begin
+          name = "drop reason 0";
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 1, 22, 63));
+          records.push_back(trie.record(1, KIND_STATIC, 1, 23, 33));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 2, 24, 0));
+        end
+        36: begin
+          name = "drop reason 63";
+          records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_STATIC, 0, 20, 2));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 3, 24, 63));
+        end
+        37: begin
+          name = "drop reason 42";
+          repeat (3)
+            records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 0, 24, 42));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 1, 12, 21));
+        end
+        38: begin
+          name = "drop reason 21 in record 6";
+          repeat (6)
+            records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 2, 24, 21));
+        end
+
+        // blackholes of one length: the first origin order ranks class 1
+        // ahead of class 0 and class 3 ahead of class 2, and the second ranks
+        // classes 0 and 1 equal and class 2 ahead of class 3
+        39: begin
+          name = "two blackholes, class 0 then class 1";
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 0, 24, 11));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 1, 24, 52));
+        end
+        40: begin
+          name = "two blackholes, class 2 then class 3";
+          repeat (4)
+            records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 2, 24, 38));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 3, 24, 25));
+        end
+        41: begin
+          name = "two blackholes of one class";
+          records.push_back(trie.record(1, KIND_STATIC, 3, 23, 40));
+          records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 3, 24, 44));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 3, 24, 19));
+        end
+        42: begin
+          name = "three blackholes of one length";
+          records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 0, 24, 17));
+          records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 2, 24, 34));
+          repeat (2)
+            records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 1, 24, 50));
+        end
+        43: begin
+          name = "three blackholes, two of one rank";
+          records.push_back(trie.record(1, KIND_PROPAGATED, 2, 24, 24));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 0, 24, 57));
+          repeat (2)
+            records.push_back(invalid_record());
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 1, 24, 6));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 3, 24, 28));
+        end
+
+        // length and kind against other records
+        44: begin
+          name = "drop reason 63 shorter than static";
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 1, 23, 63));
+          records.push_back(trie.record(1, KIND_STATIC, 2, 24, 26));
+        end
+        45: begin
+          name = "blackhole before propagated of its length";
+          records.push_back(trie.record(1, KIND_PROPAGATED, 1, 24, 23));
+          records.push_back(trie.record(1, KIND_PROPAGATED, 2, 24, 24));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 0, 24, 13));
+        end
+        46: begin
+          name = "blackhole below a longer propagated that comes and goes";
+          records.push_back(trie.record(1, KIND_PROPAGATED, 1, 30, 27));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 2, 24, 46));
+        end
+        47: begin
+          name = "kind 3 longer than a blackhole";
+          records.push_back(trie.record(1, KIND_RESERVED, 1, 28, 55));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 2, 24, 12));
+        end
+        48: begin
+          name = "kind 3 beside a blackhole of its length";
+          records.push_back(trie.record(1, KIND_RESERVED, 1, 24, 49));
+          records.push_back(trie.record(1, KIND_BLACKHOLE, 2, 24, 14));
+        end
         default: ;
       endcase
       routes.push_back(trie.route({8'h0a, 8'(c), 16'd0}, 16 + c % 9, trie.entry_of(records)));
@@ -1508,12 +1628,13 @@ module merino_tb;
     writer.queue_word(0, 2 * 20 + 1, trie.encode_node(trie.nodes[root_word], order_second), MODE_BURST);
     writer.queue_propagation(20, propagation, MODE_BURST);
 
+    // table 20 takes level 4 nodes up to 72
     routes = trie.random_routes(24, 1);
     table_routes[21] = routes;
-    trie.place(3);
+    trie.place(4);
     trie.build(routes, 21, 0, trie.random_order());
     writer.queue_built(trie, MODE_BURST);
-    trie.place(4);
+    trie.place(5);
     trie.build(routes, 21, 1, trie.random_order());
     writer.queue_built(trie, MODE_BURST);
     writer.queue_propagation(21, random64(), MODE_BURST);
@@ -2325,6 +2446,36 @@ module merino_tb;
       fail("an item waited in the workload");
   endtask
 
+  // two or three blackhole records at the longest length, with fields of 0 and
+  // 63 more often than others. They come from a source of their own, so that
+  // the rest of the random runs' stimulus does not move.
+  random_source blackhole_source;
+
+  function automatic bit [127:0] add_blackholes(bit [127:0] entry, int length);
+    int first;
+    int step;
+    int count;
+    first = blackhole_source.below(CANDIDATES);
+    step = 1 + blackhole_source.below(CANDIDATES - 1);
+    count = 2 + blackhole_source.below(2);
+    for (int i = 0; i < count; i++) begin
+      int pick;
+      int field;
+      pick = blackhole_source.below(4);
+      field = pick == 0 ? 0 : pick == 1 ? 63 : blackhole_source.below(64);
+      entry[17 * ((first + i * step) % CANDIDATES) +: 17] = trie.record(1, KIND_BLACKHOLE, blackhole_source.below(4),
+                                                                         length, field);
+    end
+    return entry;
+  endfunction
+
+  function automatic route_list_t with_blackholes(route_list_t routes);
+    foreach (routes[r])
+      if (blackhole_source.chance(25))
+        routes[r].entry = add_blackholes(routes[r].entry, routes[r].length);
+    return routes;
+  endfunction
+
   task automatic test_random();
     int count;
     bit epoch [4];
@@ -2337,7 +2488,7 @@ module merino_tb;
     for (int t = 0; t < 4; t++) begin
       route_list_t routes;
       count = 6 + below(10);
-      routes = trie.random_routes(count, below(3));
+      routes = with_blackholes(trie.random_routes(count, below(3)));
       table_routes[90 + t] = routes;
       trie.place(2 * t + 1);
       trie.build(routes, 90 + t, 0, trie.random_order());
@@ -2364,7 +2515,7 @@ module merino_tb;
         route_list_t routes;
         epoch[t] = !epoch[t];
         count = 4 + below(12);
-        routes = trie.random_routes(count, below(3));
+        routes = with_blackholes(trie.random_routes(count, below(3)));
         table_routes[90 + t] = routes;
         trie.place(2 * t + epoch[t] + 1);
         trie.build(routes, 90 + t, epoch[t], trie.random_order());
@@ -2374,7 +2525,15 @@ module merino_tb;
         writer.queue_propagation(90 + t, random64(), mode);
       end else if (pick < 55) begin
         bit [127:0] entry;
-        entry = trie.style_entry(below(4) == 0 ? 2 : 1, below(33), 0);
+        int style;
+        int length;
+        // length before style, the order in which the simulator drew the
+        // arguments of the single call that this replaces
+        length = below(33);
+        style = below(4) == 0 ? 2 : 1;
+        entry = trie.style_entry(style, length, 0);
+        if (blackhole_source.chance(50))
+          entry = add_blackholes(entry, length);
         writer.queue_word(TARGET_RESULT, 48 * (2 * t + epoch[t] + 1) + below(6), entry, mode);
       end else if (pick < 65) begin
         int source;
@@ -2414,6 +2573,11 @@ module merino_tb;
 
   initial begin
     bit [63:0] start;
+    if (RELEASES_NAMED != 1) begin
+      $display("BENCH FAIL the model names %0d releases: define exactly one of %s", RELEASES_NAMED,
+               "MERINO_RELEASE_1_1, MERINO_RELEASE_1_2 and MERINO_RELEASE_1_3");
+      $fatal(1, "no single release");
+    end
     period_ns = 1.04;
     void'($value$plusargs("period_ns=%f", period_ns));
     if (!$value$plusargs("test=%s", test_name))
@@ -2424,6 +2588,7 @@ module merino_tb;
     foreach (test_name[i])
       start = (start ^ 64'(test_name[i])) * 64'h0000_0100_0000_01b3;
     prng = new(start);
+    blackhole_source = new(~start);
     trie = new(prng);
     writer = new(prng);
     lookups = new(prng);
@@ -2464,10 +2629,19 @@ module merino_tb;
     tie_count = 0;
     tie_wrong = 0;
     differ_count = 0;
+    reason_count = 0;
+    reason_wrong = 0;
+    foreach (drop_fields[i])
+      drop_fields[i] = 0;
+    $display("model of release %s", RELEASE_NAME);
     if (BLACKHOLE_FIRST)
       $display("selection rule 2: blackhole before static before propagated");
     else
       $display("selection rule 2: static and blackhole equal, before propagated");
+    if (DROP_REASON)
+      $display("drop reason: the winning record's attachment field");
+    else
+      $display("drop reason: 0");
 
     engine_started = 1;
     power_up();
@@ -2500,14 +2674,23 @@ module merino_tb;
     $display("%s: %0d responses with static and blackhole records at the winning length, %0d of them wrong", test_name,
              tie_count, tie_wrong);
     $display("%s: %0d responses answered otherwise by the other rule 2", test_name, differ_count);
+    $display("%s: %0d drops whose winning record holds field 0, %0d field 63 and %0d another field", test_name,
+             drop_fields[0], drop_fields[1], drop_fields[2]);
+    $display("%s: %0d responses answered otherwise by the other drop reason, %0d of them wrong outside a case", test_name,
+             reason_count, reason_wrong);
+    if (test_name == "random" && (drop_fields[0] == 0 || drop_fields[1] == 0 || drop_fields[2] == 0))
+      fail("the random drops missed field 0, field 63 or another field");
     foreach (named_cases[i]) begin
-      $display("case %s: %0d responses checked, %0d wrong, %0d answered otherwise by the other rule 2", named_cases[i].name,
-               named_cases[i].checked, named_cases[i].wrong, named_cases[i].differ);
+      $display("case %s: %0d responses checked, %0d wrong, %0d answered otherwise by the other rule 2, %0d by the other drop reason",
+               named_cases[i].name, named_cases[i].checked, named_cases[i].wrong, named_cases[i].differ,
+               named_cases[i].reasons);
       if (named_cases[i].checked == 0)
         fail($sformatf("case %s was never looked up", named_cases[i].name));
       if (named_cases[i].wrong != 0)
         $display("CASE FAIL %s: %0d of %0d responses wrong", named_cases[i].name, named_cases[i].wrong,
                  named_cases[i].checked);
+      else
+        $display("CASE PASS %s: %0d responses", named_cases[i].name, named_cases[i].checked);
     end
     $display("FIGURE latency_cycles %0d", latency_max);
     if (errors != 0) begin
