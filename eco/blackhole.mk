@@ -2,7 +2,7 @@ BLACKHOLE_BUILD = $(BUILD)/blackhole
 BLACKHOLE_STAMPS = $(BLACKHOLE_BUILD)/stamps
 
 # synthesis of the changed rtl
-BLACKHOLE_SELECT = rtl/blackhole/merino_select.v
+BLACKHOLE_SELECT = $(RTL_1.2)/merino_select.v
 BLACKHOLE_RTL = $(filter-out rtl/merino_select.v,$(SLICE_RTL)) $(BLACKHOLE_SELECT)
 BLACKHOLE_NETLIST = $(BLACKHOLE_BUILD)/synth/$(SLICE).v
 BLACKHOLE_SYNTH_ENV = SYNTH_TOP=$(SLICE) SYNTH_NETLIST=$(BLACKHOLE_NETLIST) \
@@ -10,7 +10,7 @@ BLACKHOLE_SYNTH_ENV = SYNTH_TOP=$(SLICE) SYNTH_NETLIST=$(BLACKHOLE_NETLIST) \
   SYNTH_LIBS="$(call slice_libs,SS)" SYNTH_LEFS="$(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_SRAM_LEFS)" \
   SYNTH_DONT_USE="$(SLICE_DONT_USE)" SYNTH_SDC=$(SLICE_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff
 
-$(BLACKHOLE_STAMPS)/synth: FORCE
+$(BLACKHOLE_STAMPS)/synth: FORCE $(BLACKHOLE_SELECT)
 	@mkdir -p $(@D)
 	@echo '$(BLACKHOLE_SYNTH_ENV) $(SYNTH_RUN)' > $@.settings
 	$(call content_stamp,$@,$@.settings $(BLACKHOLE_RTL) $(SYNTH_SCRIPT) $(SLICE_FUNC_SDC))
@@ -49,7 +49,7 @@ $(BLACKHOLE_BUILD)/$(1)/$(SLICE)/patch.stamp: FORCE | $(BLACKHOLE_START_$(1))/$(
 
 $(BLACKHOLE_BUILD)/$(1)/$(SLICE)/patch/$(SLICE).odb: $(BLACKHOLE_BUILD)/$(1)/$(SLICE)/patch.stamp
 	@mkdir -p $$(@D)
-	$(GDS_RUN) eco/selection_patch.py --old $(BLACKHOLE_START_$(1))/$(SLICE).v --new $(BLACKHOLE_NETLIST) \
+	$(PYTHON) eco/selection_patch.py --old $(BLACKHOLE_START_$(1))/$(SLICE).v --new $(BLACKHOLE_NETLIST) \
 	  $$(addprefix --lib ,$$(call slice_cell_libs,SS)) --out $$(@D)/patch.json > $$(@D)/derive.log 2>&1 \
 	  || { cat $$(@D)/derive.log; exit 1; }
 	@cat $$(@D)/derive.log
@@ -205,10 +205,10 @@ BLACKHOLE_VT_LIMIT_grade = 28
 
 define blackhole_signoff
 signoff-blackhole-slice-$(1): blackhole-slice-$(1)
-	$(SIGNOFF) run signoff/merino_slice_$(BLACKHOLE_CONFIG_$(1)).toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/merino_slice_$(BLACKHOLE_CONFIG_$(1)).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-blackhole-top-$(1): signoff-blackhole-slice-$(1) blackhole-top-$(1)
-	$(SIGNOFF) run signoff/merino_top_$(BLACKHOLE_CONFIG_$(1)).toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/merino_top_$(BLACKHOLE_CONFIG_$(1)).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # The patch keeps every flop, so the chains keep the release 1.1 order.
 own-checks-blackhole-$(1): blackhole-top-$(1)
@@ -236,7 +236,7 @@ BLACKHOLE_SIGNOFF_LOGS = $(BUILD)/signoff-logs
 define signoff_side_by_side
 	@mkdir -p $(BLACKHOLE_SIGNOFF_LOGS)
 	@for config in $(1); do \
-	  { $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BLACKHOLE_SIGNOFF_LOGS)/$$config.log 2>&1; \
+	  { $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BLACKHOLE_SIGNOFF_LOGS)/$$config.log 2>&1; \
 	    echo $$? > $(BLACKHOLE_SIGNOFF_LOGS)/$$config.status; } & \
 	done; wait
 	@failed=0; for config in $(1); do \

@@ -164,10 +164,10 @@ eco-flat-timing: $(ECO_TOP_DEF) $(ECO_SLICE_DEF)
 
 # sign-off of the revision
 signoff-eco-slice: eco-slice
-	$(SIGNOFF) run signoff/merino_slice_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/merino_slice_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-eco-top: signoff-eco-slice eco-top
-	$(SIGNOFF) run signoff/merino_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/merino_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: eco-slice eco-top eco-flat-timing signoff-eco-slice signoff-eco-top eco-slice-round1 eco-slice-round2 \
   eco-slice-round3 eco-top-round1 eco-top-round2 eco-top-round3

@@ -156,10 +156,10 @@ grade-flat-timing: $(GRADE_TOP_DEF) $(GRADE_SLICE_DEF)
 
 # sign-off of the revision
 signoff-grade-slice: grade-slice
-	$(SIGNOFF) run signoff/merino_slice_grade.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/merino_slice_grade.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-grade-top: signoff-grade-slice grade-top
-	$(SIGNOFF) run signoff/merino_top_grade.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/merino_top_grade.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: grade-slice grade-top grade-flat-timing signoff-grade-slice signoff-grade-top grade-slice-round1 grade-slice-round2 \
   grade-slice-round3 grade-top-round1 grade-top-round2 grade-top-round3
@@ -174,9 +174,9 @@ GRADE_DIAGNOSIS = $(GRADE_BUILD)/diagnosis
 .PHONY: grade-diagnosis
 grade-diagnosis: $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
 	@mkdir -p $(GRADE_DIAGNOSIS)/flat
-	-$(SIGNOFF) run signoff/merino_slice_grade.toml --only timing -j $(THREADS) -D layout=$(SLICE_FINAL) \
+	-$(SIGNOFF) run signoff/merino_slice_grade.toml --only timing -j $(SIGNOFF_THREADS) -D layout=$(SLICE_FINAL) \
 	  --out $(GRADE_DIAGNOSIS)/slice > $(GRADE_DIAGNOSIS)/slice.log 2>&1
-	-$(SIGNOFF) run signoff/merino_top_grade.toml --only timing -j $(THREADS) -D layout=$(TOP_FINAL) \
+	-$(SIGNOFF) run signoff/merino_top_grade.toml --only timing -j $(SIGNOFF_THREADS) -D layout=$(TOP_FINAL) \
 	  -D views=$(TOP_SLICE_VIEWS) --out $(GRADE_DIAGNOSIS)/top > $(GRADE_DIAGNOSIS)/top.log 2>&1
 	-SLOW_LIBS="$(call flat_libs,SS)" FAST_LIBS="$(call flat_libs,FF)" \
 	    SLICE_NETLIST=$(TOP_SLICE_FINAL_NETLIST) SLICE_SPEF=$(TOP_SLICE_FINAL_SPEF) \

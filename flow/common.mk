@@ -10,3 +10,7 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# Python of the project's scripts
+# The patch derivation needs numpy, which the Python with the KLayout module has.
+PYTHON = $(or $(PYTHON_EXE),python3)
