@@ -1,5 +1,8 @@
 BUILD ?= build
-THREADS ?= 4
+# The layout's thread count is part of every stage's settings, so it is pinned,
+# and a call with another count rebuilds nothing. Sign-off runs take their own.
+override THREADS = 4
+SIGNOFF_THREADS ?= 4
 SIGNOFF ?= signoff
 # --record in a release run renews runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -11,7 +14,11 @@ include flow/top.mk
 include checks/checks.mk
 include eco/eco.mk
 include eco/grade.mk
+include eco/rtl.mk
 include eco/blackhole.mk
+include eco/revision.mk
+include eco/spare.mk
+include eco/reason.mk
 include checks/reports.mk
 include flow/handoff.mk
 
@@ -27,11 +34,12 @@ ci: ci-function slice-ci-place slice-equivalence ci-early ci-floorplan ci-floorp
 ci-checks: slice-final top-place
 	$(MAKE) check-reset-x check-vt check-scan-slice check-faults report-clock-fault report-budget-fault
 
-ci-function:
-	$(SIGNOFF) run signoff/merino_slice_blackhole.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/slice-function
-	$(SIGNOFF) run signoff/merino_top_blackhole.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top-function
+ci-function: rtl-patched
+	$(SIGNOFF) run signoff/merino_slice_reason.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/slice-function
+	$(SIGNOFF) run signoff/merino_top_reason.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top-function
+	$(SIGNOFF) run signoff/merino_slice_blackhole.toml --only design,bench --out $(CI_OUT)/slice-function-1.2
 	$(SIGNOFF) run signoff/merino_slice.toml --only design,bench --out $(CI_OUT)/slice-function-1.1
-	$(MAKE) check-rule-miss
+	$(MAKE) check-rule-miss check-reason-miss
 
 ci-early: slice-place slice-views top-place
 	$(SIGNOFF) run signoff/merino_slice.toml --early $(SLICE_BUILD)/results/3_place.def --out $(CI_OUT)/slice-early
@@ -72,30 +80,47 @@ doc/images/slice_placed.png: $(SLICE_PICTURE)
 .PHONY: pictures
 pictures: doc/images/top_routed.png doc/images/slice_placed.png
 
-# sign-off of both levels of the patched revisions from a clean checkout
-.PHONY: signoff signoff-1.1 signoff-slice signoff-top own-checks own-checks-eco own-checks-grade reports
-signoff: signoff-blackhole own-checks-blackhole reports
+# sign-off of both levels of the release 1.3 revisions from a clean checkout
+# Each group runs side by side, slices ahead of their tops, since a top reads its
+# slice's report. The fixed revisions follow the spare ones that they start from.
+.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-slice signoff-top own-checks own-checks-1.3 \
+  own-checks-eco own-checks-grade reports
+signoff: signoff-1.3 own-checks-1.3 reports
 
-# the release 1.1 revisions, with the testbench's earlier selection rule
+signoff-1.3: spare-tops reason-tops
+	$(call signoff_side_by_side,$(call revision_configs,spare,slice))
+	$(call signoff_side_by_side,$(call revision_configs,spare,top))
+	$(call signoff_side_by_side,$(call revision_configs,reason,slice))
+	$(call signoff_side_by_side,$(call revision_configs,reason,top))
+
+own-checks-1.3: $(foreach release,spare reason,$(foreach revision,$(RELEASE_REVISIONS),own-checks-$(release)-$(revision)))
+	$(MAKE) check-reset-x RESET_X_RTL="$(REASON_RESET_RTL)" RESET_X_OUT=$(CHECKS)/reason/reset_x
+	$(MAKE) reason-equivalence-base reason-equivalence-grade reason-equivalence-fault
+	$(MAKE) mask-reports check-masks-fault
+
+# the release 1.2 revisions, with the testbench's release 1.2 rules
+signoff-1.2: signoff-blackhole own-checks-blackhole
+
+# the release 1.1 revisions, with the testbench's release 1.1 rules
 signoff-1.1: slice-final slice-views top-final eco-top grade-top
 	$(call signoff_side_by_side,merino_slice merino_slice_eco merino_slice_grade)
 	$(call signoff_side_by_side,merino_top merino_top_eco merino_top_grade)
 	$(MAKE) own-checks own-checks-eco own-checks-grade
 
 signoff-slice: slice-final slice-views
-	$(SIGNOFF) run signoff/merino_slice.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/merino_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-top: signoff-slice top-final
-	$(SIGNOFF) run signoff/merino_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/merino_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-# release bars of the patched configurations, side by side, each run in a folder of its own
-RELEASE_CONFIGS = $(foreach revision,blackhole blackhole_eco blackhole_grade,merino_slice_$(revision) merino_top_$(revision))
+# release bars of the fixed configurations, side by side, each run in a folder of its own
+RELEASE_CONFIGS = $(call revision_configs,reason,slice) $(call revision_configs,reason,top)
 
 .PHONY: signoff-release
 signoff-release:
 	@mkdir -p $(BUILD)/signoff-release
 	@for config in $(RELEASE_CONFIGS); do \
-	  { $(SIGNOFF) run signoff/$$config.toml --release -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-release/$$config \
+	  { $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-release/$$config \
 	    > $(BUILD)/signoff-release/$$config.log 2>&1; echo $$? > $(BUILD)/signoff-release/$$config.status; } & \
 	done; wait
 	@failed=0; for config in $(RELEASE_CONFIGS); do \

@@ -1,6 +1,7 @@
 # clock and timing-budget reports of the routed layouts
 REPORT_DIR ?= $(BUILD)/reports
-REPORT_REVISIONS ?= base eco grade blackhole blackhole-eco blackhole-grade
+REPORT_REVISIONS ?= base eco grade blackhole blackhole-eco blackhole-grade \
+  spare spare-eco spare-grade reason reason-eco reason-grade
 
 .PHONY: report-clock report-budget report-clock-fault report-budget-fault
 .PRECIOUS: $(REPORT_DIR)/clock/%.txt $(REPORT_DIR)/budget/%.txt $(REPORT_DIR)/endpoints/%.txt
@@ -38,10 +39,20 @@ REPORT_PERIOD_blackhole = $(REPORT_PERIOD_base)
 REPORT_PERIOD_blackhole-eco = $(REPORT_PERIOD_eco)
 REPORT_PERIOD_blackhole-grade = $(REPORT_PERIOD_grade)
 
+# release 1.3: the spare layouts and their fix
+$(foreach release,spare reason,$(foreach revision,$(RELEASE_REVISIONS),\
+  $(eval REPORT_SLICE_FINAL_$(release)$(REVISION_DASH_$(revision)) = $($(release)_SLICE_$(revision))/final) \
+  $(eval REPORT_TOP_FINAL_$(release)$(REVISION_DASH_$(revision)) = $($(release)_TOP_$(revision))) \
+  $(eval REPORT_SLICE_VIEWS_$(release)$(REVISION_DASH_$(revision)) = $($(release)_VIEWS_$(revision))) \
+  $(eval REPORT_SDC_$(release)$(REVISION_DASH_$(revision)) = $(REPORT_SDC_$(revision))) \
+  $(eval REPORT_PERIOD_$(release)$(REVISION_DASH_$(revision)) = $(REPORT_PERIOD_$(revision)))))
+
 REPORT_INPUTS ?= $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF) $(ECO_SLICE_DEF) $(ECO_TOP_DEF) $(GRADE_SLICE_DEF) $(GRADE_TOP_DEF) \
   $(foreach corner,SS FF,$(foreach views,$(TOP_SLICE_VIEWS) $(ECO_SLICE_VIEWS) $(GRADE_SLICE_VIEWS),$(views)/$(SLICE)_$(corner).lib)) \
   $(foreach revision,$(BLACKHOLE_REVISIONS),$(BLACKHOLE_TOP_FINAL_$(revision))/merino_top.def \
-    $(foreach corner,SS FF,$(BLACKHOLE_VIEWS_$(revision))/$(SLICE)_$(corner).lib))
+    $(foreach corner,SS FF,$(BLACKHOLE_VIEWS_$(revision))/$(SLICE)_$(corner).lib)) \
+  $(foreach release,spare reason,$(foreach revision,$(RELEASE_REVISIONS),$($(release)_TOP_$(revision))/merino_top.def \
+    $(foreach corner,SS FF,$($(release)_VIEWS_$(revision))/$(SLICE)_$(corner).lib)))
 
 # inputs of each view: revision, corner
 report_libs_slice = $(call slice_libs,$(2))

@@ -3,7 +3,7 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_SCRIPTS = flow/handoff
 HANDOFF_CHECK = $(HANDOFF)/check
 HANDOFF_FAULT = $(HANDOFF)/fault
-HANDOFF_REVISIONS = base eco grade blackhole blackhole-eco blackhole-grade
+HANDOFF_REVISIONS = base eco grade blackhole blackhole-eco blackhole-grade reason reason-eco reason-grade
 HANDOFF_LEVELS = $(SLICE) merino_top
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
@@ -133,6 +133,56 @@ $(foreach pair,$(HANDOFF_PATCHED),$(eval revision = $(word 1,$(subst :, ,$(pair)
   $(eval HANDOFF_$(revision)_merino_top_VIEWS = $(BLACKHOLE_TOP_VIEWS_$(source))) \
   $(eval HANDOFF_$(revision)_PERIOD = $(BLACKHOLE_PERIOD_$(source))))
 
+# fixed revisions of release 1.3
+# Their tops are the spare layouts, whose abstract and timing models are written
+# again, with the fixed slice's views of the revision.
+REASON_TOP_VIEWS_SDC_base = $(TOP_VIEWS_SDC)
+REASON_TOP_VIEWS_SDC_eco = $(ECO_TOP_VIEWS_SDC)
+REASON_TOP_VIEWS_SDC_grade = $(GRADE_TOP_VIEWS_SDC)
+
+define reason_top_views
+REASON_TOP_VIEWS_$(1) = $(REASON_BUILD)/$(1)/merino_top/views
+REASON_TOP_ODB_$(1) = $(SPARE_TOP_LAYOUT_$(REVISION_LAYOUT_$(1)))/final/merino_top.odb
+
+$$(REASON_TOP_VIEWS_$(1))/merino_top.lef: $$(reason_TOP_$(1))/merino_top.def $(TOP_SCRIPTS)/views_lef.tcl $(SLICE_SCRIPTS)/abstract_clearance.py
+	$$(call tool_setting,PNR_ABSTRACT_ARGS)
+	@mkdir -p $$(@D)/abstract
+	IN=$$(REASON_TOP_ODB_$(1)) VIEWS_DIR=$$(@D)/abstract ABSTRACT_ARGS="$(PNR_ABSTRACT_ARGS)" $(PNR_RUN) $(TOP_SCRIPTS)/views_lef.tcl \
+	  > $$(@D)/views_lef.log 2>&1 || { tail -n 40 $$(@D)/views_lef.log; exit 1; }
+	$(GDS_RUN) $(SLICE_SCRIPTS)/abstract_clearance.py --lef $$(@D)/abstract/merino_top.lef --tech $(TOP_TECH_LEF) \
+	  --out $$@ >> $$(@D)/views_lef.log 2>&1 || { tail -n 20 $$(@D)/views_lef.log; exit 1; }
+
+$$(REASON_TOP_VIEWS_$(1))/merino_top_%.lib: $$(reason_TOP_$(1))/merino_top.def $(REASON_TOP_VIEWS_SDC_$(1)) \
+  $$(reason_VIEWS_$(1))/$(SLICE)_%.lib $(TOP_SCRIPTS)/views_lib.tcl
+	@mkdir -p $$(@D)
+	IN=$$(REASON_TOP_ODB_$(1)) CORNER_LIBS="$$(strip $$(call top_libs,$$*)) $$(reason_VIEWS_$(1))/$(SLICE)_$$*.lib" \
+	  VIEWS_SDC=$(REASON_TOP_VIEWS_SDC_$(1)) CLOCK_PERIOD=$(REVISION_PERIOD_$(1)) \
+	  SPEF=$$(reason_TOP_$(1))/merino_top.spef PLATFORM_DIR=$(TOP_PLATFORM) VIEWS_DIR=$$(@D) VIEWS_CORNER=$$* \
+	  $(PNR_RUN) $(TOP_SCRIPTS)/views_lib.tcl > $$(@D)/views_$$*.log 2>&1 || { tail -n 40 $$(@D)/views_$$*.log; exit 1; }
+
+$$(REASON_TOP_VIEWS_$(1))/merino_top.v $$(REASON_TOP_VIEWS_$(1))/merino_top.spef: $$(REASON_TOP_VIEWS_$(1))/%: \
+  $$(reason_TOP_$(1))/merino_top.def
+	@mkdir -p $$(@D)
+	cp $$(reason_TOP_$(1))/$$* $$@
+
+HANDOFF_reason$(REVISION_DASH_$(1))_$(SLICE)_GDS = $$(reason_SLICE_$(1))/final/$(SLICE).gds
+HANDOFF_reason$(REVISION_DASH_$(1))_$(SLICE)_DEF = $$(reason_SLICE_$(1))/final/$(SLICE).def
+HANDOFF_reason$(REVISION_DASH_$(1))_$(SLICE)_VIEWS = $$(reason_VIEWS_$(1))
+HANDOFF_reason$(REVISION_DASH_$(1))_merino_top_GDS = $$(reason_TOP_$(1))/merino_top.gds
+HANDOFF_reason$(REVISION_DASH_$(1))_merino_top_DEF = $$(reason_TOP_$(1))/merino_top.def
+HANDOFF_reason$(REVISION_DASH_$(1))_merino_top_VIEWS = $$(REASON_TOP_VIEWS_$(1))
+HANDOFF_reason$(REVISION_DASH_$(1))_PERIOD = $(REVISION_PERIOD_$(1))
+HANDOFF_reason$(REVISION_DASH_$(1))_EXTRA = $(HANDOFF)/reason$(REVISION_DASH_$(1))/spares.txt
+
+$(HANDOFF)/reason$(REVISION_DASH_$(1))/spares.txt: $(SPARE_SLICE_LAYOUT_$(REVISION_LAYOUT_$(1)))/final/$(SLICE).def \
+  $(SPARE_TOP_LAYOUT_$(REVISION_LAYOUT_$(1)))/final/merino_top.def $$(reason_SLICE_$(1))/final/$(SLICE).def eco/spare_list.py
+	@mkdir -p $$(@D)
+	python3 eco/spare_list.py --slice $(SPARE_SLICE_LAYOUT_$(REVISION_LAYOUT_$(1)))/place/spares.txt \
+	  --top $(SPARE_TOP_LAYOUT_$(REVISION_LAYOUT_$(1)))/place/spares.txt --used $$(reason_SLICE_$(1))/place/spares_used.txt \
+	  --revision reason$(REVISION_DASH_$(1)) --out $$@
+endef
+$(foreach revision,$(RELEASE_REVISIONS),$(eval $(call reason_top_views,$(revision))))
+
 # clock periods that the read check expects
 HANDOFF_base_PERIOD = 1040
 HANDOFF_eco_PERIOD = $(ECO_PERIOD)
@@ -156,7 +206,7 @@ handoff_slice_files = $(if $(filter $(SLICE),$(2)),,$(HANDOFF)/$(1)/$(SLICE).lef
 
 # the func mode of each later revision runs at its own period, with the uncertainty file
 # handoff_constraints: revision, level, mode
-HANDOFF_LATER_FUNC = eco-func grade-func blackhole-eco-func blackhole-grade-func
+HANDOFF_LATER_FUNC = eco-func grade-func blackhole-eco-func blackhole-grade-func reason-eco-func reason-grade-func
 handoff_constraints = constraints/$(2)_$(3).sdc $(if $(filter $(HANDOFF_LATER_FUNC),$(1)-$(3)),$(ECO_SDC))
 handoff_period_env = $(if $(filter $(HANDOFF_LATER_FUNC),$(1)-$(2)),CLOCK_PERIOD=$(HANDOFF_$(1)_PERIOD))
 handoff_period = $(if $(filter func,$(2)),$(HANDOFF_$(1)_PERIOD),$(HANDOFF_SHIFT_PERIOD))
@@ -228,7 +278,7 @@ endef
 # handoff_revision: revision
 define handoff_revision
 $(HANDOFF)/$(1)/manifest.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(1),$(level)) \
-  $(HANDOFF)/$(1)/$(level).scan_chains.txt) $(HANDOFF_SCRIPTS)/manifest.py
+  $(HANDOFF)/$(1)/$(level).scan_chains.txt) $(HANDOFF_$(1)_EXTRA) $(HANDOFF_SCRIPTS)/manifest.py
 	python3 $(HANDOFF_SCRIPTS)/manifest.py --folder $(HANDOFF)/$(1) --revision $(1) --levels $(HANDOFF_LEVELS) \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --out $$@
 endef
@@ -313,3 +363,5 @@ handoff-check-fault: $(call handoff_files,base,merino_top) $(call handoff_slice_
 # the patched tops' views are kept, so that a second run finds them
 .SECONDARY: $(foreach revision,$(BLACKHOLE_REVISIONS),$(foreach view,merino_top.lef merino_top.v merino_top.spef \
   $(foreach corner,$(TOP_CORNERS),merino_top_$(corner).lib),$(BLACKHOLE_TOP_VIEWS_$(revision))/$(view)))
+.SECONDARY: $(foreach revision,$(RELEASE_REVISIONS),$(foreach view,merino_top.lef merino_top.v merino_top.spef \
+  $(foreach corner,$(TOP_CORNERS),merino_top_$(corner).lib),$(REASON_TOP_VIEWS_$(revision))/$(view)))

@@ -49,6 +49,9 @@ for level in args.levels:
         sdc = f"{level}_{mode}.sdc"
         contents[sdc] = f"constraints of mode {mode}, SDC, clk at {period(sdc)}, every value resolved"
 
+if os.path.exists(os.path.join(args.folder, "spares.txt")):
+    contents["spares.txt"] = "spare cells of both levels: instance, cell, place in um, and whether the fix uses them"
+
 found = sorted(name for name in os.listdir(args.folder) if name != os.path.basename(args.out))
 unknown = sorted(set(found) - set(contents))
 missing = sorted(set(contents) - set(found))
