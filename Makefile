@@ -81,17 +81,15 @@ doc/images/slice_placed.png: $(SLICE_PICTURE)
 pictures: doc/images/top_routed.png doc/images/slice_placed.png
 
 # sign-off of both levels of the release 1.3 revisions from a clean checkout
-# Each group runs side by side, slices ahead of their tops, since a top reads its
-# slice's report. The fixed revisions follow the spare ones that they start from.
+# Slices run side by side ahead of the tops, since a top reads its slice's report.
+# Six runs share the cores, so give them SIGNOFF_THREADS=2.
 .PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-slice signoff-top own-checks own-checks-1.3 \
   own-checks-eco own-checks-grade reports
 signoff: signoff-1.3 own-checks-1.3 reports
 
 signoff-1.3: spare-tops reason-tops
-	$(call signoff_side_by_side,$(call revision_configs,spare,slice))
-	$(call signoff_side_by_side,$(call revision_configs,spare,top))
-	$(call signoff_side_by_side,$(call revision_configs,reason,slice))
-	$(call signoff_side_by_side,$(call revision_configs,reason,top))
+	$(call signoff_side_by_side,$(call revision_configs,spare,slice) $(call revision_configs,reason,slice))
+	$(call signoff_side_by_side,$(call revision_configs,spare,top) $(call revision_configs,reason,top))
 
 own-checks-1.3: $(foreach release,spare reason,$(foreach revision,$(RELEASE_REVISIONS),own-checks-$(release)-$(revision)))
 	$(MAKE) check-reset-x RESET_X_RTL="$(REASON_RESET_RTL)" RESET_X_OUT=$(CHECKS)/reason/reset_x
