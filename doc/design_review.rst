@@ -240,3 +240,104 @@ Lesser points taken into the change:
   ``+test=select`` and the random runs.
 * Only the cases in which the two rules differ can fail on the release 1.1
   RTL, and run tb-r11 must fail on the new cases.
+
+Spare cells and the metal-only fix
+----------------------------------
+
+Release 1.3 adds spare cells to the routed layouts of every revision and makes
+the drop reason as the first metal-only fix on them. The plan was reviewed in
+one round by reading the interface, the slice RTL, the ECO scripts and make
+files, the configurations and the records of release 1.2. The rows keep the
+numbers 13 to 17 of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 34 14
+
+   * - row
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - test or run
+   * - change
+     - A drop response carried 0 in bits 5:0, so the pipelines could not
+       count drops by reason.
+     - \-
+     - A drop response carries the winning blackhole record's attachment
+       field. The winner stage already registers it, so the change lies
+       between the winner and response registers and needs no register. It
+       is made as a metal-only fix on the spare layouts.
+     - the new select cases and the random runs in runs so-rs1 to so-rgt1,
+       and the release 1.2 RTL under the new model, which fails them
+       (run tb-r12)
+   * - 13
+     - The fixed tops were to keep base layers, pins and outline. They keep
+       the spare top's DEF, and the frozen check refuses a start equal to the
+       final layout, so all three fixed tops would fail it.
+     - high
+     - Each fixed top starts from the spare top's netlist and keeps ports,
+       netlist, logic and the clock tree. The block's base-layer claim rests
+       on the slice's ``base_layers`` check and on the mask report of each
+       merged top GDS.
+     - frozen in runs so-rt1, so-ret1 and so-rgt1, and the mask reports of
+       the three merged top GDS files (run mf-1)
+   * - 14
+     - The router also moves neighbouring wires and clock trunks, and the
+       frozen clock tree compares cells, not wires. Grid clusters in the
+       top's spine would sit on the 1.15 GHz worst path (+2.6 ps, ``cfg_*``
+       through the spine buffers), and tie nets across the slice core reach
+       the flat +3.0 ps selection path, with no round left to recover a loss.
+     - high
+     - Tie nets, and later the changed nets, are routed with every other net
+       held as special wiring. Each stage fails unless the nets whose wiring
+       changed are exactly its own. Top spares stand in the west strip and
+       the port strips only.
+     - each stage's net list against sign-off's ``nets_rerouted``, and top
+       and flat timing at 870 ps of the spare layouts (runs sp-1, so-sgt1
+       and the flat timing of the spare 1.15 GHz revision)
+   * - 15
+     - Spare flops fail every way they can be wired. A tied clock leaves an
+       unclocked register, which fails ``constrained``. A leaf of the tree is
+       a new sink, which the frozen clock tree refuses, and it loads the
+       870 ps tree. Off the tree, no metal-only fix can clock it.
+     - medium
+     - No spare flops in release 1.3. The specification and the hand-off
+       notes say why.
+     - ``constrained`` and frozen in runs so-ss1 to so-sgt1
+   * - 16
+     - Counted with the rounds, a 2% spare set passes the 870 ps slice's 3%
+       cap, which already holds 102 of 280 changes, and the spare stage would
+       read as a fourth round.
+     - medium
+     - The cap and the three rounds govern timing rounds on paths. The spare
+       stage changes no cell on a path and holds every other net, and the
+       specification says so. The record states every cell added to each
+       level since release 1.0 beside the cap.
+     - the spare stage's record (run sp-1)
+   * - 17
+     - The bench's rule miss check deleted every bench define. With a second
+       define for the drop reason, it would run the release 1.3 model on the
+       release 1.1 RTL, every drop with a non-zero field would fail, and
+       ``make ci`` with it.
+     - medium
+     - Each release has its own define, and every design file names exactly
+       one. The bench stops at time 0 with none or two. A miss check sets the
+       define of the release that it tests against.
+     - ``make ci``, and the release 1.2 miss check failing in exactly the 30
+       select cases where the releases differ (run tb-r12)
+
+Lesser points taken into the change:
+
+* Every gap left in the fill by a cluster is filled again, and the stage fails
+  if new fill stands anywhere else.
+* Each tie cell drives at most six inputs, all in its own row.
+* Spares and their tie nets are marked do-not-touch, so a repair that uses them
+  is scripted by hand, as the fix of release 1.3 is.
+* Every new GDS gets DRC draws with other seeds, as in earlier releases.
+* The layout's thread count is pinned, and sign-off runs take their own.
+* ``make ci`` builds the patched copies of the RTL ahead of its first sign-off
+  call.
+* The release record compares every earlier release's DEF and GDS by sha256.
+* The bench stays within its time, and the workload run's stimulus is kept, so
+  the recorded figures of the earlier configurations do not move.
+

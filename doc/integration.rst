@@ -207,6 +207,27 @@ and GDS inside the selection logic and keeps its pins, outline and clock tree.
 The top's netlist and DEF are those of release 1.1, and each patched revision
 has its own top GDS, merged from its patched slice GDS.
 
+Release 1.3 adds spare cells to the layouts of release 1.2 and signs them off
+as three spare revisions, with the responses of release 1.2. It then fixes the
+drop reason in three metal-only revisions: a drop response carries the winning
+blackhole record's attachment field in bits 5:0 (Merino-RLE interface, Drop
+reason). Forward and miss responses and the timing at the ports do not change.
+The fixed revisions change the slice's M1 to M3 and V1 and V2 alone, and their
+tops keep the spare top's netlist and DEF, with a top GDS merged from the fixed
+slice GDS. The six revisions of releases 1.1 and 1.2 stay.
+
+Spare cells
+-----------
+
+Each slice holds 23 clusters of spare gates and each top 12, with their tie
+cells (Merino-RLE specification, Spare cells). A spare's inputs are tied low by
+a TIELOx1 and its output is open. The hand-off folder of each revision of
+release 1.3 lists every spare in ``spares.txt`` with its instance, cell,
+place, and whether the fix uses it. The fix of release 1.3 uses one tie cell of
+the slice (``spare_r0c4_tie2``) and no spare gate. There are no spare flops,
+because a metal-only fix cannot clock one without a new sink on the frozen
+clock tree, so a later fix that needs a register is a base-layer change.
+
 Hand-off views
 --------------
 

@@ -661,9 +661,10 @@ patched 1.15 GHz  870 ps   ``merino_slice-blackhole-grade``, ``merino_top-blackh
 The change is made as a functional ECO, because the RTL is frozen. A
 gate-level patch of the seven-way compare between the candidate and winner
 registers (edges 20 to 21) is made in the routed slice layout of release 1.1,
-and keeps its pins, outline, placement and clock tree. The reference of the
-patched slices is ``rtl/blackhole/merino_select.v``, and
-``rtl/merino_select.v`` stays the RTL of release 1.1. The top's netlist and
+and keeps its pins, outline, placement and clock tree. The RTL change is the
+patch ``eco/rule2.patch``, which make applies to a copy of
+``rtl/merino_select.v`` under ``build/rtl/1.2``, and ``rtl/`` stays the RTL of
+release 1.1. The top's netlist and
 DEF do not change. Each patched revision merges its own top GDS from its
 patched slice GDS.
 
@@ -683,3 +684,110 @@ revisions needed no round. The patched 1.15 GHz slice needed its third and
 last round, which resized 21 cells, so that 102 of its 9,334 instances have
 changed since release 1.0. The tops needed none. The run record (The
 selection rule 2 patch) gives the figures of each stage.
+
+Spare cells
+~~~~~~~~~~~
+
+Once the base layers are made, a late fix may change metal and via layers only,
+with the cells that are already there. Release 1.3 therefore adds spare cells to
+the routed layouts of release 1.2 (the patched base slice, which serves 1,040
+and 1,000 ps, the patched 1.15 GHz slice, and the base and 1.15 GHz tops) and
+signs those layouts off as revisions of their own.
+
+A cluster holds a spread of small RVT gates that a fix can build most logic
+from, and the TIELOx1 cells that hold their inputs low. RVT matches most of the
+logic, and a fix that needs speed can take the BUFx4.
+
+=========== =================================================== ========== ===========
+cluster     gates                                               tie cells  inputs tied
+=========== =================================================== ========== ===========
+full        INVx2, BUFx4, NAND2x1, NOR2x1, AOI21x1, OAI21x1,    3          17
+            XOR2xp5, MAJx2
+port        INVx2, BUFx4, NAND2x1, NOR2x1                       1          6
+=========== =================================================== ========== ===========
+
+A tie cell drives at most six inputs, all in its own row within 3.6 um.
+Neither Liberty nor the constraints limit a tie cell's fanout or load, so that
+is the project's own limit. Outputs are left open.
+
+=========== ========================= ======= ========== ============ ==============
+level       clusters                  gates   tie cells  logic cells  gates / logic
+=========== ========================= ======= ========== ============ ==============
+slice       23 full                   184     69         9,420        2.0%
+top         4 full, 8 port            64      20         3,046        2.1%
+=========== ========================= ======= ========== ============ ==============
+
+In the slice the clusters stand on a regular grid of 6 x 8 points over the core
+(a pitch of 18.56 x 20.93 um), less the 25 points that fall on a macro. Each
+cluster takes the free run of fill nearest its point. The channels get one
+cluster every 20.9 um down their middle, and the ends of the macro columns get
+the points that fall on them. No logic cell is more than 25.1 um (Manhattan)
+from its nearest cluster (run sp-1).
+
+In the top the clusters stand in the west strip (four, 80 um apart) and in the
+port strips (one over each slice on each edge). None stands in the spine or the
+channels. These carry the 1.15 GHz revision's worst path, ``cfg_*`` through the
+spine buffers, at +2.6 ps, and a tie net there would load its wires. A fix in
+the spine takes a spare from the west strip.
+
+There are no spare flops. A flop with its clock pin tied has an unclocked
+register, which the sign-off check of constraints refuses. On a leaf of the
+clock tree it is a new sink, which the frozen clock tree refuses, and it loads
+the 870 ps tree. Off the tree, no metal-only fix can clock it. A fix that needs
+a register must therefore be a base-layer change.
+
+Spares are added by a scripted stage on the routed databases, into free sites
+only. Fill and decaps give way only under a cluster, and the gaps left at its
+ends are filled again. No other cell moves. Only the tie nets are routed, in a
+session in which every other net is held as special wiring, and the stage fails
+unless the nets whose wiring changed are exactly its tie nets. Spares and their
+tie nets are marked do-not-touch, so no repair uses them, and a fix that uses
+them is scripted by hand.
+
+The ECO's limits of 3% of the instances and three rounds govern timing rounds
+(sizing, Vt swaps and buffers on paths). The spare stage changes no cell on a
+path and holds every other net, so it is no timing round. Counted against
+release 1.0, the slice has gained 98 cells from the selection patch and 253 from
+the spares, and the 1.15 GHz slice's rounds changed 102. The top has gained 84
+spare cells and its rounds changed 4.
+
+Metal-only revisions
+~~~~~~~~~~~~~~~~~~~~
+
+The first metal-only change, the drop reason (see the interface's Drop reason),
+is made on the spare layouts. The RTL change is ``eco/drop_reason.patch``,
+applied after ``eco/rule2.patch`` to the copy under ``build/rtl/1.3``. A
+metal-only fix adds, removes, moves and resizes no cell, fill included. It
+rewires existing pins and uses spares where rewiring alone cannot make it, and
+its repair, if any, may only rewire and use spare buffers.
+
+Each response bit 5:0 is NOR(~attachment, drop | ~found), and the OR is shared
+by the six bits. Moving the six NORs to the found register's inverted output
+gives the new function by rewiring alone, but it loads that register with six
+more pins and a wire of 94 um, and the 1.15 GHz slice then missed by 2.2 ps
+(+3.0 ps before). The fix instead ties the OR's drop input low through the
+nearest spare tie cell with a load to spare, 11.3 um away. One pin is
+rewired, one tie cell is used, and no timed net changes. The two changed nets
+are routed on M2 and M3 with every other net held.
+
+================ ======== ======================================================== ==================================
+revision         period   configurations                                           layouts
+================ ======== ======================================================== ==================================
+spare base       1,040 ps ``merino_slice-spare``, ``merino_top-spare``             release 1.2 base, with spares
+spare 1.0 GHz    1,000 ps ``merino_slice-spare-eco``, ``merino_top-spare-eco``     release 1.2 base, with spares
+spare 1.15 GHz   870 ps   ``merino_slice-spare-grade``, ``merino_top-spare-grade`` release 1.2 1.15 GHz, with spares
+fixed base       1,040 ps ``merino_slice-reason``, ``merino_top-reason``           spare base, drop reason fixed
+fixed 1.0 GHz    1,000 ps ``merino_slice-reason-eco``, ``merino_top-reason-eco``   spare base, drop reason fixed
+fixed 1.15 GHz   870 ps   ``merino_slice-reason-grade``, ``merino_top-reason-grade`` spare 1.15 GHz, drop reason fixed
+================ ======== ======================================================== ==================================
+
+A spare revision's ``[frozen]`` table starts from its release 1.2 layout and
+keeps placement, ports, pins, outline and the clock tree. A fixed slice's starts
+from its spare layout and keeps the base layers, ports, pins, outline and the
+clock tree, and its layers V3, M4, V4 and M5, which the fix does without. The
+fixed tops keep the netlist and DEF of their spare layouts, so their tables
+start from the spare top's netlist and keep ports, netlist, logic and the clock
+tree. Each fixed revision merges its own top GDS from its fixed slice GDS. The
+base-layer claim of the whole block rests on the slice's base-layer check and on
+the mask report of each merged top GDS, which lists the layers whose shapes
+differ from the spare GDS and fails when a base layer differs.

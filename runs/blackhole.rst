@@ -12,6 +12,13 @@ differs from ``rtl/merino_select.v`` in the compare key alone. The top's
 netlist and DEF are the released ones, and each revision merges its own top
 GDS from its patched slice GDS.
 
+Since release 1.3 the changed RTL is ``eco/rule2.patch``, which make applies to
+a copy under ``build/rtl/1.2``, the release 1.2 revisions are signed off by
+``make signoff-1.2``, and the bench names each release by a define of its own
+(``MERINO_RELEASE_1_1``, ``_1_2`` or ``_1_3``), which ``make check-rule-miss``
+sets rather than deleting every define. The copy equals the file that this
+record names, and the release 1.2 synthesis rebuilt byte-identical from it.
+
 Deriving the patch
 ------------------
 
