@@ -111,7 +111,8 @@ foreach line [split $annotation \n] {
   if {![llength $driver]} { set driver [get_ports -quiet $name] }
   if {$target eq "unannotated" && [llength $driver]} {
     set net [get_nets -quiet -of_objects $driver]
-    if {![llength $net]} { incr unloaded; continue }
+    # a spare's open output has no net, and the query gives NULL for it
+    if {![llength $net] || $net eq "NULL"} { incr unloaded; continue }
     set terminals [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
     if {$terminals < 2} { incr unloaded; continue }
   }
