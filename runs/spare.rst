@@ -110,7 +110,7 @@ whose fanout is under six. The OR then passes the inverted ``winner_found``
 alone, so each bit is the attachment bit whenever a winner is found. The
 inverter on ``winner_drop`` is left with no load.
 
-The first attempt moved the six NORs' second pins to the inverted output of
+The first attempt (run mf-0) moved the six NORs' second pins to the inverted output of
 ``winner_found`` itself, with no spare. It was correct, but it added six pins
 and a 94 um route to that register's output, and the 1.15 GHz slice went from
 +3.0 to -2.2 ps in the flow's timing. The fix with the tie cell changes no

@@ -79,4 +79,24 @@ so-bgs1  slice        sign-off     +10.8    0        +9.2     0          0      
 so-bgt1  top          sign-off     +2.6     0        +9.3     0          0         patched, 870 ps, PASS
 rel-b    both         release      +2.6     0        +9.0     0          0         patched bars, six PASS
 r1.2     both         release 1.2  +2.6     0        +9.0     0          0         worst of twelve, PASS
+sp-1     slice        spare stage  +52.4    0        +9.3     0          0         1,000 ps, 253 cells added
+sp-1     slice        spare stage  +3.0     0        +9.3     0          0         870 ps, 253 cells added
+sp-1     top          spare stage  +71.8    0        +8.3     0          0         1,000 ps, 84 cells added
+sp-1     top          spare stage  +5.2     0        +8.3     0          0         870 ps, 84 cells added
+mf-0     slice        metal fix    -2.2     -2.2     +9.3     0          0         870 ps, six NORs rewired, not used
+mf-1     slice        metal fix    +3.0     0        +9.3     0          0         870 ps, one pin to a spare tie
+tb-r12   slice        bench        n/a      n/a      n/a      n/a        n/a       1.3 model on 1.2 RTL, 30 cases fail
+so-ss1   slice        sign-off     +97.7    0        +9.2     0          0         spare, 1,040 ps, PASS
+so-ses1  slice        sign-off     +68.9    0        +9.2     0          0         spare, 1,000 ps, PASS
+so-sgs1  slice        sign-off     +10.8    0        +9.2     0          0         spare, 870 ps, PASS
+so-rs1   slice        sign-off     +97.7    0        +9.2     0          0         fixed, 1,040 ps, PASS
+so-res1  slice        sign-off     +68.9    0        +9.2     0          0         fixed, 1,000 ps, PASS
+so-rgs1  slice        sign-off     +10.8    0        +9.2     0          0         fixed, 870 ps, PASS
+so-st1   top          sign-off     +92.8    0        +9.0     0          0         spare, 1,040 ps, PASS
+so-set1  top          sign-off     +69.6    0        +9.0     0          0         spare, 1,000 ps, PASS
+so-sgt1  top          sign-off     +2.6     0        +9.3     0          0         spare, 870 ps, PASS
+so-rt1   top          sign-off     +92.8    0        +9.0     0          0         fixed, 1,040 ps, PASS
+so-ret1  top          sign-off     +69.6    0        +9.0     0          0         fixed, 1,000 ps, PASS
+so-rgt1  top          sign-off     +2.6     0        +9.3     0          0         fixed, 870 ps, PASS
+drc-13   slice        drc, seeds   n/a      n/a      n/a      n/a        0         four new GDS, seeds 2, 3, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
