@@ -770,16 +770,16 @@ nearest spare tie cell with a load to spare, 11.3 um away. One pin is
 rewired, one tie cell is used, and no timed net changes. The two changed nets
 are routed on M2 and M3 with every other net held.
 
-================ ======== ======================================================== ==================================
-revision         period   configurations                                           layouts
-================ ======== ======================================================== ==================================
-spare base       1,040 ps ``merino_slice-spare``, ``merino_top-spare``             release 1.2 base, with spares
-spare 1.0 GHz    1,000 ps ``merino_slice-spare-eco``, ``merino_top-spare-eco``     release 1.2 base, with spares
-spare 1.15 GHz   870 ps   ``merino_slice-spare-grade``, ``merino_top-spare-grade`` release 1.2 1.15 GHz, with spares
-fixed base       1,040 ps ``merino_slice-reason``, ``merino_top-reason``           spare base, drop reason fixed
-fixed 1.0 GHz    1,000 ps ``merino_slice-reason-eco``, ``merino_top-reason-eco``   spare base, drop reason fixed
-fixed 1.15 GHz   870 ps   ``merino_slice-reason-grade``, ``merino_top-reason-grade`` spare 1.15 GHz, drop reason fixed
-================ ======== ======================================================== ==================================
+================ ======== ============================================================ ==================================
+revision         period   configurations                                               layouts
+================ ======== ============================================================ ==================================
+spare base       1,040 ps ``merino_slice-spare``, ``merino_top-spare``                 release 1.2 base, with spares
+spare 1.0 GHz    1,000 ps ``merino_slice-spare-eco``, ``merino_top-spare-eco``         release 1.2 base, with spares
+spare 1.15 GHz   870 ps   ``merino_slice-spare-grade``, ``merino_top-spare-grade``     release 1.2 1.15 GHz, with spares
+fixed base       1,040 ps ``merino_slice-reason``, ``merino_top-reason``               spare base, drop reason fixed
+fixed 1.0 GHz    1,000 ps ``merino_slice-reason-eco``, ``merino_top-reason-eco``       spare base, drop reason fixed
+fixed 1.15 GHz   870 ps   ``merino_slice-reason-grade``, ``merino_top-reason-grade``   spare 1.15 GHz, drop reason fixed
+================ ======== ============================================================ ==================================
 
 A spare revision's ``[frozen]`` table starts from its release 1.2 layout and
 keeps placement, ports, pins, outline and the clock tree. A fixed slice's starts
