@@ -50,7 +50,7 @@ spare_top_lefs = $(abspath $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(SPARE_TOP_VIEWS_$(
 
 # spare_stage: layout, level, odb, start def, environment, settings, lefs, layers, timing inputs
 define spare_stage
-$(SPARE_BUILD)/layout-$(1)/$(2).stamp: FORCE | $(3) $(4)
+$(SPARE_BUILD)/layout-$(1)/$(2).stamp: FORCE | $(3) $(4) $(9)
 	$$(call round_stamp,$$@,$(5) SPARE_SETTINGS=$(6) LAYERS=$(8),$(3) $(4) $(6) $(SPARE_SCRIPTS) $(9))
 
 $(SPARE_BUILD)/layout-$(1)/$(2)/final/$(2).def: $(SPARE_BUILD)/layout-$(1)/$(2).stamp
