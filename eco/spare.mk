@@ -49,8 +49,10 @@ spare_top_env = DESIGN_NAME=merino_top PLATFORM_DIR=$(TOP_PLATFORM) SUMMARY=$(TO
 spare_top_lefs = $(abspath $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(SPARE_TOP_VIEWS_$(1))/$(SLICE).lef)
 
 # spare_stage: layout, level, odb, start def, environment, settings, lefs, layers, timing inputs
+# The rule of each start DEF writes its database too, so the stamp waits on the
+# DEF and on the timing inputs, and reads the database once they are built.
 define spare_stage
-$(SPARE_BUILD)/layout-$(1)/$(2).stamp: FORCE | $(3) $(4) $(9)
+$(SPARE_BUILD)/layout-$(1)/$(2).stamp: FORCE | $(4) $(9)
 	$$(call round_stamp,$$@,$(5) SPARE_SETTINGS=$(6) LAYERS=$(8),$(3) $(4) $(6) $(SPARE_SCRIPTS) $(9))
 
 $(SPARE_BUILD)/layout-$(1)/$(2)/final/$(2).def: $(SPARE_BUILD)/layout-$(1)/$(2).stamp
