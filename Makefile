@@ -87,11 +87,13 @@ pictures: doc/images/top_routed.png doc/images/slice_placed.png
   own-checks-eco own-checks-grade reports
 signoff: signoff-1.3 own-checks-1.3 reports
 
-signoff-1.3: spare-tops reason-tops
+# Besides the layouts, the runs read the release 1.2 tops (the spare tops' frozen
+# start) and the release 1.3 synthesis with its patched RTL.
+signoff-1.3: spare-tops reason-tops reason-synth $(foreach revision,$(BLACKHOLE_REVISIONS),blackhole-top-$(revision))
 	$(call signoff_side_by_side,$(call revision_configs,spare,slice) $(call revision_configs,reason,slice))
 	$(call signoff_side_by_side,$(call revision_configs,spare,top) $(call revision_configs,reason,top))
 
-own-checks-1.3: $(foreach release,spare reason,$(foreach revision,$(RELEASE_REVISIONS),own-checks-$(release)-$(revision)))
+own-checks-1.3: rtl-patched $(foreach release,spare reason,$(foreach revision,$(RELEASE_REVISIONS),own-checks-$(release)-$(revision)))
 	$(MAKE) check-reset-x RESET_X_RTL="$(REASON_RESET_RTL)" RESET_X_OUT=$(CHECKS)/reason/reset_x
 	$(MAKE) reason-equivalence-base reason-equivalence-grade reason-equivalence-fault
 	$(MAKE) mask-reports check-masks-fault

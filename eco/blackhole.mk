@@ -249,7 +249,7 @@ endef
 signoff-blackhole: $(foreach revision,$(BLACKHOLE_REVISIONS),blackhole-top-$(revision))
 	$(call signoff_side_by_side,$(foreach revision,$(BLACKHOLE_REVISIONS),merino_slice_$(BLACKHOLE_CONFIG_$(revision))))
 	$(call signoff_side_by_side,$(foreach revision,$(BLACKHOLE_REVISIONS),merino_top_$(BLACKHOLE_CONFIG_$(revision))))
-own-checks-blackhole: $(foreach revision,$(BLACKHOLE_REVISIONS),own-checks-blackhole-$(revision))
+own-checks-blackhole: rtl-patched $(foreach revision,$(BLACKHOLE_REVISIONS),own-checks-blackhole-$(revision))
 	$(MAKE) check-reset-x RESET_X_RTL="$(BLACKHOLE_RESET_RTL)" RESET_X_OUT=$(CHECKS)/blackhole/reset_x
 	$(MAKE) blackhole-equivalence-base blackhole-equivalence-grade
 
