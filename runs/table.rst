@@ -98,5 +98,6 @@ so-sgt1  top          sign-off     +2.6     0        +9.3     0          0      
 so-rt1   top          sign-off     +92.8    0        +9.0     0          0         fixed, 1,040 ps, PASS
 so-ret1  top          sign-off     +69.6    0        +9.0     0          0         fixed, 1,000 ps, PASS
 so-rgt1  top          sign-off     +2.6     0        +9.3     0          0         fixed, 870 ps, PASS
+r1.3-a   both         release 1.3  +2.6     0        +9.0     0          0         not complete: 9 of 12 PASS, 3 stopped
 drc-13   slice        drc, seeds   n/a      n/a      n/a      n/a        0         four new GDS, seeds 2, 3, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
