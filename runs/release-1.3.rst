@@ -1,30 +1,30 @@
-Release 1.3 (release run, not complete)
-=======================================
+Release 1.3 (release run)
+=========================
 
-The release run of 1.3 started from a fresh clone of commit 38cf65f with an
-empty build folder, by one ``make signoff SIGNOFF_THREADS=2
-SIGNOFF_ARGS=--record`` at 22:16, the layout stages at their pinned four
-threads. It did not end as a release: the three spare tops were stopped in
-their drc check so that the three fixed tops could end within the session, and
-the release bars and the release 1.2 tops did not run to the end. Release 1.3
-therefore has no release commit. Times are of the machine's clock, on the
-night of the run.
+Run r1.3-b is the release run of 1.3. It started from a fresh clone of
+commit 70a7c55 with an empty build folder, as the session's first run, by
+one ``make signoff SIGNOFF_THREADS=2 SIGNOFF_ARGS=--record`` with nothing
+beside it. The layout stages ran at their pinned four threads. The run
+rebuilt both levels of every layout of releases 1.0 to 1.3 from the RTL, ran
+the whole sign-off of the twelve release 1.3 configurations, the own checks
+of the six release 1.3 revisions and the clock and budget reports of all
+twelve revisions. It took 11,849 s (3 h 17 min 29 s) of wall time and ended
+with status 0. Every one of the twelve runs gave SIGNOFF PASS.
 
-Two earlier attempts from fresh clones stopped within their first half hour,
-and each led to a fix of the Makefile before the clone was made again:
+Commit 70a7c55 changes documents only after commit 38cf65f, so its layout
+stages are those of the earlier attempt r1.3-a (see below), and both clones
+built the same 22 DEF and GDS files of the spare and fixed layouts, byte for
+byte.
 
-* at commit 2d12e7a, make read the release 1.2 slice views into the stamp of
-  the base spare top before any rule had built them (fixed in c8ea422), and
-  then found no rule for the 1.15 GHz top's database, which the rule of its
-  DEF writes (fixed in 6213ed9);
-* at commit 6213ed9, the fixed slices' sign-off runs found neither the release
-  1.3 synthesis nor the patched RTL, and the spare tops' frozen start (the
-  release 1.2 top DEF) had not been built, since no prerequisite of ``make
-  signoff`` named them. That run was stopped in its first sign-off minutes.
-  Commit 38cf65f makes ``signoff-1.3`` build all three, and the own checks
-  of releases 1.2 and 1.3 build the patched RTL first.
-
-``make ci`` passed on a clean clone of 38cf65f.
+The release is not complete. In the same clone, the release bars of the
+three fixed slices and the release 1.2 slices with the new bench then ran
+side by side: the fixed slices gave SIGNOFF PASS under the release bars, and
+the release 1.2 slices gave SIGNOFF PASS with the new bench. The release bars of the three fixed tops did not
+run, and the three release 1.2 tops had not ended when this record was made: a top's whole run now takes about
+2 h 12 min, 7,800 to 7,900 s of it in the drc check, and what was left of the
+session could not hold them. Release 1.3 therefore has no release commit
+yet; commit 70a7c55 is the one whose build the record holds. Times below are
+of the machine's clock.
 
 What ran
 --------
@@ -32,31 +32,27 @@ What ran
 ============ ======================================================================================
 time         step
 ============ ======================================================================================
-22:16        ``make signoff`` starts; it rebuilds both levels of every layout from the RTL
-22:27        the six slice runs start side by side; all six end by 23:16
-22:32        ``make signoff-1.2 SIGNOFF_THREADS=2`` starts beside it
-23:16        the six top runs start side by side
-23:19        with six tops routing and three release 1.2 slices, 45 of the machine's 47 GB are in
-             use, so the release 1.2 slices are stopped
-23:30        ``make signoff-1.2`` starts again, once the tops are past routing
-23:42        ``make signoff-release`` with ``RELEASE_CONFIGS`` set to the three fixed slices starts
-00:23        the tops have drawn 69 of their 375 drc windows, each taking about 60 s; the release
-             bars are stopped at 15, 17 and 23 of 29 checks, none failed
-00:32        the three release 1.2 slices give SIGNOFF PASS; ``make signoff-1.2`` is stopped at
-             00:37, before its tops
-00:46        the three spare tops are stopped in mutants and drc (113, 116 and 116 windows
-             drawn), so that the fixed tops can end in the session
-00:46-00:59  ``make own-checks-1.3 reports`` in the clone: passed
-00:47-00:58  a drc draw with seed 2 on the fixed 1.15 GHz top (``--only drc``), stopped at 49
-             of 375 windows to leave the machine to the fixed tops
-by 01:55     the three fixed tops give SIGNOFF PASS (their drc took 9,190 to 9,317 s); ``make
-             signoff`` ends after 3:35:11 (12,911 s) with status 2 from the stopped spare tops,
-             so it runs no own checks of its own
+02:39:30     ``make signoff`` starts in the fresh clone; it rebuilds every layout from the RTL
+02:51        the six slice runs start side by side; they end between 03:31 and 03:32
+02:55-02:58  ``make slice-final top-final eco-top grade-top`` merges the release 1.0 and 1.1 GDS
+             files in the clone, for the comparison below; ``make signoff`` builds none of them
+03:32        the six top runs start side by side; they end between 05:42 and 05:44
+05:44-05:57  ``make signoff`` runs the own checks of the six revisions and the reports
+05:56:59     ``make signoff`` ends with status 0
+05:57        ``make signoff-release SIGNOFF_THREADS=2`` with ``RELEASE_CONFIGS`` set to the three
+             fixed slices, and ``make signoff-1.2 SIGNOFF_THREADS=2``, start side by side
+05:58-06:06  ``make handoff`` in the clone: all 900 items of its read check passed (511 s)
+06:38:52     the release bars end with status 0 (2,503 s); the release 1.2 slices end by 06:39,
+             and ``make signoff-1.2`` starts its three tops
+06:42-06:44  ``make own-checks-blackhole`` in the clone, the release 1.2 target's own checks:
+             passed (106 s)
 ============ ======================================================================================
 
-The drc windows of a top took about 60 s each with twelve or more sign-off
-threads on the machine's 15 cores, and about 25 s once only the three fixed
-tops ran. In runs so-st1 to so-rgt1 a top's 375 windows took 85 minutes.
+In the top runs the drc check drew 375 of the die's 1,872 windows, about 1.8
+windows a minute for each top while the other checks ran beside it and about
+3.7 once drc ran alone (twelve sign-off threads on the machine's 15 cores).
+It took 7,800 to 7,894 s in each top, against 3,933 to 4,343 s for mutants.
+The slices' drc drew 41 of 204 windows in 2,232 to 2,350 s.
 
 Verdicts
 --------
@@ -70,18 +66,12 @@ merino_slice-spare-grade        SIGNOFF PASS, 29 passed
 merino_slice-reason             SIGNOFF PASS, 29 passed
 merino_slice-reason-eco         SIGNOFF PASS, 29 passed
 merino_slice-reason-grade       SIGNOFF PASS, 29 passed
-merino_top-spare                stopped in mutants and drc; the 26 checks that had ended passed
-merino_top-spare-eco            stopped in mutants and drc; the 26 checks that had ended passed
-merino_top-spare-grade          stopped in mutants and drc; the 26 checks that had ended passed
+merino_top-spare                SIGNOFF PASS, 30 passed
+merino_top-spare-eco            SIGNOFF PASS, 30 passed
+merino_top-spare-grade          SIGNOFF PASS, 30 passed
 merino_top-reason               SIGNOFF PASS, 30 passed
 merino_top-reason-eco           SIGNOFF PASS, 30 passed
 merino_top-reason-grade         SIGNOFF PASS, 30 passed
-merino_slice-blackhole          SIGNOFF PASS, 30 passed (``make signoff-1.2``, bench 15 of 15, record 18 of 18)
-merino_slice-blackhole-eco      SIGNOFF PASS, 30 passed (as above)
-merino_slice-blackhole-grade    SIGNOFF PASS, 30 passed (as above)
-merino_top-blackhole (all 3)    not run
-release bars, fixed slices      stopped at 15, 17 and 23 of 29 checks, none failed
-release bars, fixed tops        not run
 scan shift, six revisions       SCAN SHIFT CHECK PASSED (slice chains 0 and 1, all 18 chains of the top)
 reset X                         RESET X CHECK PASSED in each of the three runs, on the release 1.3 RTL
 SLVT share, six revisions       VT CHECK PASSED at each level (slice 0.08% and 0.19%, top 0% of logic cells)
@@ -90,29 +80,35 @@ equivalence, both fixed slices  EQUIVALENT (exit 0); the spare netlist NOT-EQUIV
                                 check expects
 mask reports                    only metal and via layers differ, slice and three merged tops; the
                                 moved-cell fault fails as it should
-clock and budget reports        no FAIL line, for each of the twelve revisions
-``make handoff``                not run in the clone
+clock and budget reports        no FAIL line, for each of the twelve revisions; all 36 files equal
+                                those of the r1.3-a clone
+``make handoff``                all 900 items passed; the three fixed revisions' folders hold their
+                                spare lists
+release bars, fixed slices      SIGNOFF PASS, 30 passed each (``--release``; the record check passed)
+merino_slice-blackhole (all 3)  SIGNOFF PASS, 30 passed each (``make signoff-1.2``, record check passed)
+release 1.2 own checks          passed: all 18 chains, reset X, SLVT, flat timing (+75.0, +52.5 and
+                                +3.0 ps, hold +6.0 ps), equivalence of both patched slices
+release bars, fixed tops        not run
+release 1.2 tops, new bench     started at 06:39; not ended when this record was made
 =============================== ====================================================================
 
 With ``--record`` the record check is not applicable, which accounts for one
-check fewer than in the release 1.2 slices, which ran without it. Recording
-left ``runs/signoff.csv`` unchanged, and every figure that it holds for the
-six slices and the three fixed tops equals the release run's to its recorded precision.
-The release 1.2 slices' figures equal release 1.2's as well (their record
-check passed), so the new bench moved none of them.
+check fewer than in runs that go without it. Recording left
+``runs/signoff.csv`` unchanged, and every figure that it holds for the twelve
+configurations equals the release run's to its recorded precision.
 
 Earlier releases' layouts
 -------------------------
 
-After the sign-off runs had started, ``make slice-final top-final eco-top
-grade-top`` merged the release 1.0 and 1.1 GDS files in the clone; ``make
-signoff`` builds their DEF files and the release 1.2 GDS files itself. Three
-more clones, at the release commits 5750b11 (1.0), 4b5fde2 (1.1) and 73b1d08
-(1.2), each with an empty build folder, built the layouts of their release
-(``make THREADS=4 slice-final top-final eco-top``, with ``grade-top`` from 1.1
-and the three ``blackhole-top-*`` targets at 1.2). Every DEF and GDS file of
-an earlier release in the release clone has the sha256 of that release's
-build:
+``make signoff`` builds the DEF files of releases 1.0 and 1.1 and the DEF and
+GDS files of release 1.2; ``make slice-final top-final eco-top grade-top``
+merged the release 1.0 and 1.1 GDS files in the clone. Clones at the release
+commits 5750b11 (1.0), 4b5fde2 (1.1) and 73b1d08 (1.2), each built from an
+empty build folder for run r1.3-a (``make THREADS=4 slice-final top-final
+eco-top``, with ``grade-top`` from 1.1 and the three ``blackhole-top-*``
+targets at 1.2), were compared again with the r1.3-b clone. Every DEF and GDS
+file of an earlier release in the r1.3-b clone has the sha256 of that
+release's build:
 
 ======================================================== ================= ==============
 file under ``build/``                                    sha256, first 16  equal to
@@ -145,30 +141,62 @@ The 1.0 GHz revisions keep the base layouts, and the release 1.2 tops keep
 the release 1.1 top DEF files, so digests repeat. The whole digests were
 compared; the table gives their first 16 digits.
 
-The working build of the session that ran so-ss1 to so-rgt1 was not kept, so
-the release 1.3 layouts were not compared byte for byte with those runs'
-inputs. A second clone, of commit 6213ed9, whose layout stages are those of
-38cf65f, built all 22 DEF and GDS files of the spare and fixed layouts (under
-``build/spare`` and ``build/reason``) with the same sha256 as the release
-clone.
+
+The 22 DEF and GDS files of the spare and fixed layouts (under
+``build/spare`` and ``build/reason``) have the same sha256 in the r1.3-b
+clone as in the r1.3-a clone of commit 38cf65f, and so in the second clone of
+commit 6213ed9 that r1.3-a compared them with. The working build of the
+session that ran so-ss1 to so-rgt1 was not kept, so these layouts were not
+compared byte for byte with those runs' inputs; the twelve runs' figures
+equal theirs.
 
 The README's figures
 --------------------
 
 ================================== ======================================= ======================================= =========
-figure                             README                                  release run                             equal
+figure                             README                                  release run r1.3-b                      equal
 ================================== ======================================= ======================================= =========
-setup, spare and fixed slices      +97.7, +68.9 and +10.8 ps               +97.7, +68.9 and +10.8 ps               yes
-hold, slices at FF                 +9.2 ps                                 +9.2 ps (9.152 and 9.159)               yes
-setup, fixed tops                  +92.8, +69.6 and +2.6 ps                +92.8, +69.6 and +2.6 ps                yes
-hold, fixed tops at FF             +9.0 and +9.3 ps                        +9.0, +9.0 and +9.3 ps                  yes
-static IR drop, fixed tops         1.16% to 1.27%                          1.16%, 1.18% and 1.27%                  yes
-power at 870 ps, fixed top         634.6 mW                                634.6 mW                                yes
+setup, spare and fixed slices      +97.7, +68.9 and +10.8 ps               +97.7, +68.9 and +10.8 ps, both kinds   yes
+hold, slices at FF                 +9.2 ps                                 +9.2 ps in all six                      yes
+setup, spare and fixed tops        +92.8, +69.6 and +2.6 ps                +92.8, +69.6 and +2.6 ps, both kinds    yes
+hold, tops at FF                   +9.0 and +9.3 ps                        +9.0, +9.0 and +9.3 ps, both kinds      yes
+static IR drop, tops               1.16% to 1.27%                          1.16%, 1.18% and 1.27%, both kinds      yes
+power at 870 ps, top               634.6 mW                                634.6 mW, both kinds                    yes
 flat timing                        +75.0, +52.4, +3.0 ps; hold +6.0 ps     the same, in all six revisions          yes
-spare cells, slice                 253 added (184 gates, 69 ties)          cells_added 253                         yes
+spare cells, slice                 253 added (184 gates, 69 ties)          cells_added 253 in each spare slice     yes
+spare cells, top                   84 added (64 gates, 20 ties)            cells_added 84 in each spare top        yes
 nets rerouted, slice               69 spare, 2 fixed                       69 and 2                                yes
-static IR drop, slices             0.32% to 0.37%                          0.32%, 0.33% and 0.37%                  yes
-power at 870 ps, slice             79.2 mW                                 79.2 mW                                 yes
+nets rerouted, top                 20                                      20 in each spare top                    yes
+static IR drop, slices             0.32% to 0.37%                          0.32%, 0.33% and 0.37%, both kinds      yes
+power at 870 ps, slice             79.2 mW                                 79.2 mW, both kinds                     yes
 SLVT share                         slice 0.1% and 0.2%, top 0%             slice 0.08% and 0.19%, top 0%           yes
 scan shift                         all 18 chains, every revision           all 18 chains, six revisions            yes
 ================================== ======================================= ======================================= =========
+
+DRC draws with other seeds
+--------------------------
+
+Each of the four new slice GDS files was drawn with seeds 2 and 3 in run
+drc-13, with no marker outside the stock rules. The four distinct new top
+GDS files (the spare and fixed tops at 1,040 ps, which the 1.0 GHz revisions
+share, and at 870 ps) have only the default seed's draw of the whole runs;
+no other seed was drawn on them in r1.3-b. One seed-2 draw on the fixed
+870 ps top in r1.3-a was stopped at 49 of 375 windows.
+
+The earlier attempt, r1.3-a
+---------------------------
+
+Run r1.3-a started from a fresh clone of commit 38cf65f by the same ``make
+signoff``, with the release 1.2 target and the fixed slices' release bars
+started beside it. With six tops routing and three more slices, 45 of the
+machine's 47 GB were in use, and the drc windows took about 60 s each. The
+release bars were stopped at 15, 17 and 23 of 29 checks, none failed; the
+three release 1.2 slices gave SIGNOFF PASS with the new bench, their record
+check included, and their tops did not run; the three spare tops were stopped
+in mutants and drc with the 26 checks that had ended passed; the six slices
+and the three fixed tops gave SIGNOFF PASS. ``make signoff`` took 3 h 35 min
+and ended with status 2. ``make own-checks-1.3 reports`` passed in that
+clone. Two attempts before it, at commits 2d12e7a and 6213ed9, stopped in
+their first half hour on prerequisites that ``make signoff`` did not name,
+which commits c8ea422, 6213ed9 and 38cf65f add. Run r1.3-b therefore ran
+alone.

@@ -99,5 +99,6 @@ so-rt1   top          sign-off     +92.8    0        +9.0     0          0      
 so-ret1  top          sign-off     +69.6    0        +9.0     0          0         fixed, 1,000 ps, PASS
 so-rgt1  top          sign-off     +2.6     0        +9.3     0          0         fixed, 870 ps, PASS
 r1.3-a   both         release 1.3  +2.6     0        +9.0     0          0         not complete: 9 of 12 PASS, 3 stopped
+r1.3-b   both         release 1.3  +2.6     0        +9.0     0          0         12 of 12 PASS; bars: slices PASS
 drc-13   slice        drc, seeds   n/a      n/a      n/a      n/a        0         four new GDS, seeds 2, 3, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
