@@ -16,15 +16,15 @@ stages are those of the earlier attempt r1.3-a (see below), and both clones
 built the same 22 DEF and GDS files of the spare and fixed layouts, byte for
 byte.
 
-The release is not complete. In the same clone, the release bars of the
-three fixed slices and the release 1.2 slices with the new bench then ran
-side by side: the fixed slices gave SIGNOFF PASS under the release bars, and
-the release 1.2 slices gave SIGNOFF PASS with the new bench. The release bars of the three fixed tops did not
-run, and the three release 1.2 tops had not ended when this record was made: a top's whole run now takes about
-2 h 12 min, 7,800 to 7,900 s of it in the drc check, and what was left of the
-session could not hold them. Release 1.3 therefore has no release commit
-yet; commit 70a7c55 is the one whose build the record holds. Times below are
-of the machine's clock.
+The release is not complete. In the same clone, the release bars of the three
+fixed slices and the release 1.2 slices with the new bench then ran side by
+side: the fixed slices gave SIGNOFF PASS under the release bars, and the
+release 1.2 slices gave SIGNOFF PASS with the new bench. The release bars of
+the three fixed tops did not run, and the three release 1.2 tops were stopped
+before their end: a top's whole run now takes about 2 h 12 min, 7,800 to 7,900
+s of it in the drc check, and what was left of the session could not hold
+them. Release 1.3 therefore has no release commit yet; commit 70a7c55 is the
+one whose build the record holds. Times below are of the machine's clock.
 
 What ran
 --------
@@ -46,6 +46,10 @@ time         step
              and ``make signoff-1.2`` starts its three tops
 06:42-06:44  ``make own-checks-blackhole`` in the clone, the release 1.2 target's own checks:
              passed (106 s)
+06:57-07:32  a drc draw with seed 2 on the fixed 870 ps top (``--only drc -j 7``): passed
+07:53        the three release 1.2 tops are stopped for the session's time, with 143 to 145 of
+             their 375 drc windows drawn; the base top's mutants had passed (4,396 s), the
+             others' were still running
 ============ ======================================================================================
 
 In the top runs the drc check drew 375 of the die's 1,872 windows, about 1.8
@@ -89,7 +93,8 @@ merino_slice-blackhole (all 3)  SIGNOFF PASS, 30 passed each (``make signoff-1.2
 release 1.2 own checks          passed: all 18 chains, reset X, SLVT, flat timing (+75.0, +52.5 and
                                 +3.0 ps, hold +6.0 ps), equivalence of both patched slices
 release bars, fixed tops        not run
-release 1.2 tops, new bench     started at 06:39; not ended when this record was made
+release 1.2 tops, new bench     stopped: base 27 passed, drc open; 1.0 and 1.15 GHz 26 passed,
+                                mutants and drc open; none failed (bench, coverage, gatesim passed)
 =============================== ====================================================================
 
 With ``--record`` the record check is not applicable, which accounts for one
@@ -178,10 +183,14 @@ DRC draws with other seeds
 
 Each of the four new slice GDS files was drawn with seeds 2 and 3 in run
 drc-13, with no marker outside the stock rules. The four distinct new top
-GDS files (the spare and fixed tops at 1,040 ps, which the 1.0 GHz revisions
-share, and at 870 ps) have only the default seed's draw of the whole runs;
-no other seed was drawn on them in r1.3-b. One seed-2 draw on the fixed
-870 ps top in r1.3-a was stopped at 49 of 375 windows.
+GDS files are the spare and fixed tops at 1,040 ps, which the 1.0 GHz
+revisions share, and at 870 ps. In the r1.3-b clone, ``signoff run
+signoff/merino_top_reason_grade.toml --only drc --seed 2 -j 7`` drew 375
+other windows of the fixed 870 ps top, the revision with the least margin,
+and passed in 2,072 s with no marker outside the stock rules (run drc-13t).
+The other three top GDS files have only the default seed's draw of the whole
+runs. A seed-2 draw on the fixed 870 ps top in r1.3-a had been stopped at 49
+of 375 windows.
 
 The earlier attempt, r1.3-a
 ---------------------------
