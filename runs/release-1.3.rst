@@ -16,15 +16,15 @@ stages are those of the earlier attempt r1.3-a (see below), and both clones
 built the same 22 DEF and GDS files of the spare and fixed layouts, byte for
 byte.
 
-The release is not complete. In the same clone, the release bars of the three
+The release is complete. In the same clone, the release bars of the three
 fixed slices and the release 1.2 slices with the new bench then ran side by
-side: the fixed slices gave SIGNOFF PASS under the release bars, and the
-release 1.2 slices gave SIGNOFF PASS with the new bench. The release bars of
-the three fixed tops did not run, and the three release 1.2 tops were stopped
-before their end: a top's whole run now takes about 2 h 12 min, 7,800 to 7,900
-s of it in the drc check, and what was left of the session could not hold
-them. Release 1.3 therefore has no release commit yet; commit 70a7c55 is the
-one whose build the record holds. Times below are of the machine's clock.
+side and passed. The release bars of the three fixed tops and the release 1.2
+tops were stopped in the first session for its time; in the next session, in
+the same clone and build, they ran again from the start as its first runs,
+side by side, and all six gave SIGNOFF PASS (run r1.3-b2). Release 1.3 is therefore commit
+70a7c55, whose build the record holds; later commits change documents only.
+Times below are of the machine's clock, on one day: the first session's rows
+end at 07:53, the second session's start at 08:54.
 
 What ran
 --------
@@ -50,6 +50,17 @@ time         step
 07:53        the three release 1.2 tops are stopped for the session's time, with 143 to 145 of
              their 375 drc windows drawn; the base top's mutants had passed (4,396 s), the
              others' were still running
+08:54        second session, same clone and build: ``make signoff-release SIGNOFF_THREADS=2``
+             with ``RELEASE_CONFIGS`` set to the three fixed tops, and ``make signoff-1.2
+             SIGNOFF_THREADS=2``, start side by side as its first runs
+09:35-09:36  the release 1.2 slices give SIGNOFF PASS again (30 passed each); their tops start
+11:06-11:07  the fixed tops' release bars end with status 0: SIGNOFF PASS, 31 passed each
+             (drc 7,897 to 7,933 s, mutants 4,339 to 4,616 s)
+11:07-12:29  drc draws with seed 2 on the spare base, spare 1.15 GHz and fixed base tops
+             (``--only drc -j 3`` each, side by side): passed, 4,855 to 4,900 s each
+11:48-11:49  the three release 1.2 tops give SIGNOFF PASS, 31 passed each (drc 7,874 to 7,963 s)
+11:50:53     ``make signoff-1.2`` ends with status 0 after its own checks (all 18 chains, reset X,
+             SLVT, flat timing, equivalence of both patched slices: passed)
 ============ ======================================================================================
 
 In the top runs the drc check drew 375 of the die's 1,872 windows, about 1.8
@@ -92,9 +103,11 @@ release bars, fixed slices      SIGNOFF PASS, 30 passed each (``--release``; the
 merino_slice-blackhole (all 3)  SIGNOFF PASS, 30 passed each (``make signoff-1.2``, record check passed)
 release 1.2 own checks          passed: all 18 chains, reset X, SLVT, flat timing (+75.0, +52.5 and
                                 +3.0 ps, hold +6.0 ps), equivalence of both patched slices
-release bars, fixed tops        not run
-release 1.2 tops, new bench     stopped: base 27 passed, drc open; 1.0 and 1.15 GHz 26 passed,
-                                mutants and drc open; none failed (bench, coverage, gatesim passed)
+release bars, fixed tops        SIGNOFF PASS, 31 passed each (``--release``, second session; the
+                                record check passed; setup +92.8, +69.6 and +2.6 ps, hold +9.0,
+                                +9.0 and +9.3 ps, as recorded)
+merino_top-blackhole (all 3)    SIGNOFF PASS, 31 passed each (``make signoff-1.2``, second session,
+                                record check passed); the first session's tops had been stopped
 =============================== ====================================================================
 
 With ``--record`` the record check is not applicable, which accounts for one
@@ -188,9 +201,24 @@ revisions share, and at 870 ps. In the r1.3-b clone, ``signoff run
 signoff/merino_top_reason_grade.toml --only drc --seed 2 -j 7`` drew 375
 other windows of the fixed 870 ps top, the revision with the least margin,
 and passed in 2,072 s with no marker outside the stock rules (run drc-13t).
-The other three top GDS files have only the default seed's draw of the whole
-runs. A seed-2 draw on the fixed 870 ps top in r1.3-a had been stopped at 49
+In the second session, the same command with ``-j 3`` drew seed 2 on the
+other three: the spare base top (``merino_top_spare.toml``, 4,890 s), the spare
+870 ps top (``merino_top_spare_grade.toml``, 4,898 s) and the fixed base top
+(``merino_top_reason.toml``, 4,853 s), three draws side by side beside the
+release 1.2 tops. Each passed with no marker outside the stock rules (run
+drc-13u). Each of the four new top GDS files has therefore had two draws, with
+the default seed and seed 2. A seed-2 draw on the fixed 870 ps top in r1.3-a had been stopped at 49
 of 375 windows.
+
+Slice timing views
+------------------
+
+The closing notes of the sign-off tool warn that views written with several
+corners loaded give the fast view the slow clock-to-output. The flow writes
+each slice view in a session of its own with only that corner's libraries. In
+the r1.3-b clone, the base slice's clock-to-output at ``req_ready`` starts at
+277.7 ps in the FF view, 358.6 ps in TT and 502.5 ps in SS (first entry of
+each table, read from the views), so the fast view holds fast delays.
 
 The earlier attempt, r1.3-a
 ---------------------------

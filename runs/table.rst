@@ -100,6 +100,8 @@ so-ret1  top          sign-off     +69.6    0        +9.0     0          0      
 so-rgt1  top          sign-off     +2.6     0        +9.3     0          0         fixed, 870 ps, PASS
 r1.3-a   both         release 1.3  +2.6     0        +9.0     0          0         not complete: 9 of 12 PASS, 3 stopped
 r1.3-b   both         release 1.3  +2.6     0        +9.0     0          0         12 of 12 PASS; bars: slices PASS
+r1.3-b2  top          release bars +2.6     0        +9.0     n/a        0         fixed tops, bars PASS; 1.2 tops PASS
 drc-13   slice        drc, seeds   n/a      n/a      n/a      n/a        0         four new GDS, seeds 2, 3, PASS
 drc-13t  top          drc, seed 2  n/a      n/a      n/a      n/a        0         fixed, 870 ps, 375 windows, PASS
+drc-13u  top          drc, seed 2  n/a      n/a      n/a      n/a        0         other three new tops, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
