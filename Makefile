@@ -20,16 +20,17 @@ include eco/revision.mk
 include eco/spare.mk
 include eco/reason.mk
 include checks/reports.mk
+include flow/compact.mk
 include flow/handoff.mk
 
-.PHONY: all place ci ci-function ci-early ci-floorplan ci-floorplan-faults ci-checks
+.PHONY: all place ci ci-function ci-early ci-floorplan ci-floorplan-faults ci-checks ci-compact
 all: place
 place: slice-place top-place
 
 # integration checks
 CI_OUT = $(BUILD)/ci
 
-ci: ci-function slice-ci-place slice-equivalence ci-early ci-floorplan ci-floorplan-faults ci-checks
+ci: ci-function slice-ci-place slice-equivalence ci-early ci-floorplan ci-floorplan-faults ci-checks ci-compact
 
 ci-checks: slice-final top-place
 	$(MAKE) check-reset-x check-vt check-scan-slice check-faults report-clock-fault report-budget-fault
@@ -44,6 +45,11 @@ ci-function: rtl-patched
 ci-early: slice-place slice-views top-place
 	$(SIGNOFF) run signoff/merino_slice.toml --early $(SLICE_BUILD)/results/3_place.def --out $(CI_OUT)/slice-early
 	$(SIGNOFF) run signoff/merino_top.toml --early $(TOP_BUILD)/place.def --out $(CI_OUT)/top-early
+
+# the compact layouts through placement, held to the compact's floorplan rules,
+# which must fail on a broken copy
+ci-compact: compact-top-place
+	$(MAKE) compact-floorplan compact-floorplan-fault COMPACT_CHECK_DEPS=
 
 # floorplan and scan targets
 FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit checks/floorplan.tcl

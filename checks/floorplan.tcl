@@ -1,4 +1,5 @@
-# usage: openroad -exit checks/floorplan.tcl, with LEVEL (slice or top), DEF and LEFS
+# usage: openroad -exit checks/floorplan.tcl, with LEVEL (slice or top), DEF and LEFS,
+# and RULES=compact for the compact derivative's outline, columns and window
 
 set failures 0
 proc fail {message} {
@@ -139,7 +140,53 @@ if {$::env(LEVEL) eq "slice"} {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   set figure "utilization [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $core_area] um2)"
-  if {$utilization < 52.5 || $utilization > 60.0} { fail $figure } else { pass $figure }
+  lassign [expr {[info exists ::env(RULES)] && $::env(RULES) eq "compact" ? {58.5 65.0} : {52.5 60.0}}] low high
+  if {$utilization < $low || $utilization > $high} { fail "$figure, $low to $high% planned" } else { pass $figure }
+
+  # compact outline and columns
+  # Every column hangs from the north edge in its planned order, the channels
+  # keep their width and the corridor its height, within the die-area goal.
+  if {[info exists ::env(RULES)] && $::env(RULES) eq "compact"} {
+    set area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
+    if {$area > 16750.0} { fail "die [format %.1f $area] um2, 16,750 um2 at most" } else { pass "die [format %.1f $area] um2" }
+    set planned {
+      {u_level0.* u_level2.* u_level4.*}
+      {u_root.u_association.* u_level1.* u_level3.* u_level5.*}
+      {u_result.u_propagation.* u_result.u_result0.* u_level6.*}
+      {u_result.u_result1.* u_level7.*}
+    }
+    set stacks {}
+    foreach inst $macros {
+      lassign [box_of $inst] x0 y0 x1 y1
+      lappend stacks [list [$inst getName] $x0 $y0 $x1 $y1]
+    }
+    set column 0
+    set bottoms {}
+    foreach patterns $planned {
+      set top $die_y1
+      set previous ""
+      foreach pattern $patterns {
+        set found [lsearch -inline -glob -index 0 $stacks $pattern]
+        if {$found eq ""} { fail "no macro matches $pattern" ; continue }
+        lassign $found name x0 y0 x1 y1
+        if {$top - $y1 > 0.2} { fail "$name stands [format %.3f [expr {$top - $y1}]] um below [expr {$previous eq "" ? "the north edge" : $previous}], its column hangs from the north edge" }
+        set top $y0
+        set previous $name
+        lappend column_x($column) $x0 $x1
+      }
+      lappend bottoms $top
+      incr column
+    }
+    if {[array size column_x] == 4} {
+      set channel1 [expr {[tcl::mathfunc::min {*}$column_x(1)] - [tcl::mathfunc::max {*}$column_x(0)]}]
+      set channel2 [expr {[tcl::mathfunc::min {*}$column_x(3)] - [tcl::mathfunc::max {*}$column_x(2)]}]
+      foreach name {channel1 channel2} width [list $channel1 $channel2] {
+        if {$width < 16.5 || $width > 16.6} { fail "$name [format %.3f $width] um, 16.56 um planned" } else { pass "$name [format %.3f $width] um" }
+      }
+      set corridor [expr {[tcl::mathfunc::min {*}$bottoms] - $die_y0}]
+      if {$corridor < 19.4} { fail "corridor [format %.2f $corridor] um, 19.4 um at least" } else { pass "corridor [format %.2f $corridor] um" }
+    }
+  }
 
   # scan flops
   set plain 0
@@ -209,6 +256,12 @@ if {$::env(LEVEL) eq "top"} {
       if {$gap > $widest} { set widest $gap }
     }
     if {$widest > 12.0} { fail "widest channel [format %.2f $widest] um, 12 um at most" } else { pass "widest channel [format %.2f $widest] um" }
+  }
+
+  # compact die-area goal
+  if {[info exists ::env(RULES)] && $::env(RULES) eq "compact"} {
+    set area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
+    if {$area > 168000.0} { fail "die [format %.0f $area] um2, 168,000 um2 at most" } else { pass "die [format %.0f $area] um2" }
   }
 
   # keep-out

@@ -130,13 +130,18 @@ define top_corner_stage
 endef
 
 # clock tree
-$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp $(TOP_SLICE_LIB_FAST) FORCE
+# A build that puts a stage of its own between placement and the clock tree
+# names that stage's stamp and layout here.
+TOP_CTS_AFTER ?= $(TOP_BUILD)/place.stamp
+TOP_CTS_IN ?= $(TOP_BUILD)/place.odb
+
+$(TOP_BUILD)/cts.stamp: $(TOP_CTS_AFTER) $(TOP_SLICE_LIB_FAST) FORCE
 	@echo '$(TOP_CORNER_ENV) $(PNR_RUN)' > $@.settings
 	$(call content_stamp,$@,$< $@.settings $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SUMMARY) $(TOP_SLICE_LIB_FAST))
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp | $(TOP_BUILD)/place.odb
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp | $(TOP_CTS_IN)
 	$(call tool_setting,PNR_CTS_ARGS)
-	$(call top_corner_stage,cts,$(TOP_BUILD)/place.odb)
+	$(call top_corner_stage,cts,$(TOP_CTS_IN))
 	@cat $(TOP_REPORTS)/cts_summary.txt
 
 # routing
