@@ -21,6 +21,7 @@ include eco/spare.mk
 include eco/reason.mk
 include checks/reports.mk
 include flow/compact.mk
+include flow/compact/diagnosis.mk
 include flow/handoff.mk
 
 .PHONY: all place ci ci-function ci-early ci-floorplan ci-floorplan-faults ci-checks ci-compact
@@ -86,16 +87,30 @@ doc/images/slice_placed.png: $(SLICE_PICTURE)
 .PHONY: pictures
 pictures: doc/images/top_routed.png doc/images/slice_placed.png
 
-# sign-off of both levels of the release 1.3 revisions from a clean checkout
-# Slices run side by side ahead of the tops, since a top reads its slice's report.
-# Six runs share the cores, so give them SIGNOFF_THREADS=2.
-.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-slice signoff-top own-checks own-checks-1.3 \
-  own-checks-eco own-checks-grade reports
-signoff: signoff-1.3 own-checks-1.3 reports
+# sign-off from a clean checkout
+# make signoff rebuilds every layout of every release to GDS, and signs off the
+# newest release, the compact derivative: slices side by side ahead of the tops,
+# since a top reads its slice's report, then their own checks and reports. The
+# four compact runs share the cores with SIGNOFF_THREADS=4, six release 1.3 runs
+# with SIGNOFF_THREADS=2.
+.PHONY: signoff signoff-compact signoff-1.3 signoff-runs-1.3 signoff-1.2 signoff-1.1 signoff-slice signoff-top \
+  own-checks own-checks-1.3 own-checks-eco own-checks-grade reports layouts
+signoff: layouts signoff-compact own-checks-compact compact-reports
+
+# GDS of every level of every release
+layouts: slice-final top-final eco-top grade-top $(foreach revision,$(BLACKHOLE_REVISIONS),blackhole-top-$(revision)) \
+  spare-tops reason-tops compact-eco-top
+
+signoff-compact: compact-eco-top
+	$(call signoff_side_by_side,merino_slice_compact merino_slice_compact_eco)
+	$(call signoff_side_by_side,merino_top_compact merino_top_compact_eco)
+
+# the twelve release 1.3 configurations with their own checks and reports
+signoff-1.3: signoff-runs-1.3 own-checks-1.3 reports
 
 # Besides the layouts, the runs read the release 1.2 tops (the spare tops' frozen
 # start) and the release 1.3 synthesis with its patched RTL.
-signoff-1.3: spare-tops reason-tops reason-synth $(foreach revision,$(BLACKHOLE_REVISIONS),blackhole-top-$(revision))
+signoff-runs-1.3: spare-tops reason-tops reason-synth $(foreach revision,$(BLACKHOLE_REVISIONS),blackhole-top-$(revision))
 	$(call signoff_side_by_side,$(call revision_configs,spare,slice) $(call revision_configs,reason,slice))
 	$(call signoff_side_by_side,$(call revision_configs,spare,top) $(call revision_configs,reason,top))
 
@@ -119,8 +134,9 @@ signoff-slice: slice-final slice-views
 signoff-top: signoff-slice top-final
 	$(SIGNOFF) run signoff/merino_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-# release bars of the fixed configurations, side by side, each run in a folder of its own
-RELEASE_CONFIGS = $(call revision_configs,reason,slice) $(call revision_configs,reason,top)
+# release bars of the compact configurations, side by side, each run in a folder of its own
+# (RELEASE_CONFIGS names others, the release 1.3 ones among them)
+RELEASE_CONFIGS = merino_slice_compact merino_slice_compact_eco merino_top_compact merino_top_compact_eco
 
 .PHONY: signoff-release
 signoff-release:

@@ -338,3 +338,38 @@ compact-floorplan-fault: $(COMPACT_CHECK_DEPS)
 	! LEVEL=top DEF=$(COMPACT_FAULTS)/top.def LEFS="$(CTOP_CHECK_LEFS)" $(COMPACT_FLOORPLAN_CHECK) \
 	  > $(COMPACT_FAULTS)/top.log 2>&1
 	grep '^FAIL die [0-9]* um2, 168,000 um2 at most' $(COMPACT_FAULTS)/top.log
+
+# pictures: the placed compact slice of each floorplan attempt, and the routed compact top
+# An attempt builds under its own folder, e.g. make compact-slice-place
+# COMPACT_BUILD=build/compact-attempt1 COMPACT_FLOORPLAN=flow/compact/attempt1.tcl.
+# Attempt 2 stopped in global placement, so its picture is of the floorplan,
+# handed to the slice's picture script under the placed layout's name.
+define compact_attempt_picture
+doc/images/compact_attempt$(1).png: FORCE
+	$$(MAKE) --no-print-directory $(BUILD)/compact-attempt$(1)/$(SLICE)/placed/$(2).def \
+	  COMPACT_BUILD=$(BUILD)/compact-attempt$(1) COMPACT_FLOORPLAN=$(COMPACT_SCRIPTS)/attempt$(1).tcl
+	@mkdir -p $(BUILD)/compact-attempt$(1)/picture
+	cp $(BUILD)/compact-attempt$(1)/$(SLICE)/placed/$(2).def $(BUILD)/compact-attempt$(1)/picture/3_place.def
+	$(SLICE_LAYOUT_ENV) RESULTS_DIR=$(BUILD)/compact-attempt$(1)/picture REPORTS_DIR=$(BUILD)/compact-attempt$(1)/picture \
+	  $(VIEWER_RUN) $(SLICE_SCRIPTS)/picture.tcl > $(BUILD)/compact-attempt$(1)/picture/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/compact-attempt$(1)/picture/picture.log; exit 1; }
+	convert $(BUILD)/compact-attempt$(1)/picture/3_place.png -resize 300x -colors 32 $$@
+endef
+$(eval $(call compact_attempt_picture,1,3_place))
+$(eval $(call compact_attempt_picture,2,2_floorplan))
+$(eval $(call compact_attempt_picture,3,3_place))
+
+# the floorplan database as DEF
+$(CSLICE_PLACED_DIR)/2_floorplan.def: $(CSLICE_FLOORPLAN)
+	echo 'read_db $(CSLICE_FLOORPLAN); write_def $@' > $(CSLICE_PLACED_DIR)/write_def.tcl
+	$(PNR_RUN) $(CSLICE_PLACED_DIR)/write_def.tcl > $(CSLICE_PLACED_DIR)/write_def.log 2>&1
+
+$(CSLICE_PLACED_DIR)/3_place.def: $(CSLICE_PLACED)
+
+doc/images/compact_top_routed.png: compact-top
+	$(CTOP_MAKE) $(CTOP)/final/merino_top.png
+	convert $(CTOP)/final/merino_top.png -resize 480x -colors 32 $@
+
+.PHONY: compact-pictures
+compact-pictures: doc/images/compact_attempt1.png doc/images/compact_attempt2.png doc/images/compact_attempt3.png \
+  doc/images/compact_top_routed.png

@@ -68,6 +68,23 @@ foreach end [lrange $ends 0 19] {
 }
 close $table
 
+# worst setup slack at each macro's address pins
+set table [open $out/address.txt w]
+puts $table [format "%-32s %9s %-52s %9s" macro "slack ps" startpoint "dist um"]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros [$inst getName] }
+}
+foreach name [lsort $macros] {
+  set end [lindex [find_timing_paths -path_delay max -to [get_pins $name/addr_in*] -group_path_count 1] 0]
+  set start_pin [get_property $end startpoint]
+  lassign [pin_location $start_pin] x1 y1
+  lassign [pin_location [get_property $end endpoint]] x2 y2
+  puts $table [format "%-32s %9.1f %-52s %9.1f" $name [get_property $end slack] [get_full_name $start_pin] \
+    [expr {double(abs($x2 - $x1) + abs($y2 - $y1)) / $microns}]]
+}
+close $table
+
 # signal wiring stripped
 set stripped 0
 foreach net [$block getNets] {
@@ -87,7 +104,12 @@ set_global_routing_layer_adjustment M2-M5 0.25
 tee -file $out/global_route.log {
   global_route -congestion_report_file $out/congestion.rpt -verbose -allow_congestion
 }
-write_guides $out/guides.txt
+# the router writes the report only where overflow remains
+if {![file exists $out/congestion.rpt]} {
+  set report [open $out/congestion.rpt w]
+  puts $report "no gcell edge over capacity after the global route"
+  close $report
+}
 
 # usage by layer, from the router's final report
 set log [open $out/global_route.log]
@@ -97,13 +119,15 @@ set start [lsearch -glob $lines {*Final congestion report*}]
 if {$start < 0} { error "global route log has no final congestion report" }
 set usage [open $out/usage.txt w]
 puts $usage [format "%-6s %10s %10s %8s %10s" layer resource demand usage overflow]
-set layers 0
+set found {}
 foreach line [lrange $lines [expr {$start + 1}] end] {
   if {![regexp {^(M\d+|Total)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line \
       -> layer resource demand percent horizontal vertical total]} continue
   puts $usage [format "%-6s %10d %10d %7.1f%% %10d" $layer $resource $demand $percent $total]
-  incr layers
+  lappend found $layer
   if {$layer eq "Total"} break
 }
 close $usage
-if {$layers < 5} { error "global route log gives usage for [expr {$layers - 1}] layers only" }
+foreach layer {M2 M3 M4 M5 Total} {
+  if {$layer ni $found} { error "the global route's final report has no usage line for $layer" }
+}

@@ -27,6 +27,10 @@ def bus_of(pin):
     return None
 
 
+def short_name(macro):
+    return [part for part in macro['name'].split('.') if part not in ('u_macro', 'u_memory')][-1]
+
+
 def read_lef(paths):
     macros = {}
     for path in paths:
@@ -54,7 +58,7 @@ def route_points(text):
 
 
 def read_def(path, lef):
-    design = {'tracks': {}, 'macros': [], 'straps': [], 'rails': set(), 'connections': {}, 'nets': []}
+    design = {'tracks': {}, 'macros': [], 'straps': [], 'rails': set(), 'connections': {}}
     segments = {layer: [] for layer in LAYERS}
     section = None
     net = -1
@@ -80,7 +84,7 @@ def read_def(path, lef):
             positions = design['tracks'].setdefault((layer, words[1]), set())
             positions.update(range(start, start + count * step, step))
         elif section == 'COMPONENTS':
-            components.append(line)
+            components.append(line.strip())
         elif section == 'SPECIALNETS':
             match = re.search(r'(?:ROUTED|NEW) (M\d+) (\d+) \+ SHAPE (\w+) (.*)', line)
             if not match:
@@ -94,7 +98,6 @@ def read_def(path, lef):
         elif section == 'NETS':
             if words[0] == '-':
                 net += 1
-                design['nets'].append(words[1])
                 header = True
             match = re.search(r'(?:\+ ROUTED|NEW) (M\d+)\b(.*)', line)
             if match:
@@ -107,9 +110,10 @@ def read_def(path, lef):
             elif header:
                 for instance, pin in CONNECTION.findall(line.split(' + ')[0]):
                     design['connections'].setdefault(instance, {})[pin] = net
-    for name, master, x, y, orient in re.findall(r'- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)',
-                                                 ''.join(components)):
-        if master in lef:
+    for component in ' '.join(components).split(';'):
+        match = re.search(r'- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)', component)
+        if match and match.group(2) in lef:
+            name, master, x, y, orient = match.groups()
             design['macros'].append({'name': name, 'master': master, 'x': int(x), 'y': int(y), 'orient': orient})
     design['segments'] = {layer: np.array(rows, dtype=np.int64).reshape(-1, 5) for layer, rows in segments.items()}
     return design
@@ -132,6 +136,7 @@ def place_macros(design, lef):
         west, east = macro['box'][0], macro['box'][2]
         macro['faces'] = 'west' if middle - west < east - middle else 'east'
         macro['edge'] = west if macro['faces'] == 'west' else east
+
 
 def columns_and_channels(design):
     columns = []
@@ -175,7 +180,6 @@ def track_positions(design, layer):
 
 
 def crossings(segments, horizontal, cut, low, high):
-    """Wires of one layer that cross a cut line between low and high."""
     if horizontal:
         mask = (segments[:, 1] == segments[:, 3]) & (segments[:, 0] < cut) & (segments[:, 2] > cut)
         mask &= (segments[:, 1] >= low) & (segments[:, 1] <= high)
@@ -229,7 +233,6 @@ def corridor_demand(design, columns, step):
 
 
 def pin_escapes(design, macro, pins, reach):
-    """M2 and M4 tracks used, and M4 tracks there, on a line just off the pin edge across the pins."""
     units = design['units']
     low = min(y for _, y in pins) - 0.1 * units
     high = max(y for _, y in pins) + 0.1 * units
@@ -349,7 +352,13 @@ def colour(value):
     return COLOURS[0]
 
 
-def picture(design, share, used, capacity, title, path, scale):
+def outline(x, y, width, height, stroke=0.8):
+    corners = ((x, y), (x + width, y), (x + width, y + height), (x, y + height), (x, y))
+    return [f'<line x1="{x1:.1f}" y1="{y1:.1f}" x2="{x2:.1f}" y2="{y2:.1f}" stroke="black" stroke-width="{stroke}"/>'
+            for (x1, y1), (x2, y2) in zip(corners, corners[1:])]
+
+
+def picture(design, columns, channels, share, used, capacity, title, path, scale):
     units = design['units']
     die_width, die_height = design['die'][2] / units, design['die'][3] / units
     panels = ('M2', 'M3', 'M4', 'M5', 'all')
@@ -360,7 +369,7 @@ def picture(design, share, used, capacity, title, path, scale):
     panel_width = die_width * scale
     panel_height = die_height * scale
     width = len(panels) * (panel_width + gap) + gap
-    height = top + panel_height + 52
+    height = top + panel_height + 48
     bins = share['all'].shape
     cell = 2.0 * scale
     lines = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{width:.0f}" height="{height:.0f}" '
@@ -380,14 +389,19 @@ def picture(design, share, used, capacity, title, path, scale):
                 y = top + panel_height - (row + 1) * cell
                 lines.append(f'<rect x="{x:.1f}" y="{y:.1f}" width="{cell:.1f}" height="{cell:.1f}" '
                              f'fill="{colour(value)}"/>')
+        # ImageMagick draws no stroke around an unfilled shape, so outlines are lines
         for macro in design['macros']:
             x1, y1, x2, y2 = (value / units * scale for value in macro['box'])
-            fill = '#d0d0d0' if layer in BLOCKED_BY_MACROS else 'none'
-            lines.append(f'<rect x="{left + x1:.1f}" y="{top + panel_height - y2:.1f}" width="{x2 - x1:.1f}" '
-                         f'height="{y2 - y1:.1f}" style="fill:{fill};stroke:black;stroke-width:0.8"/>')
-        lines.append(f'<rect x="{left}" y="{top}" width="{panel_width:.1f}" height="{panel_height:.1f}" '
-                     'fill="none" stroke="black"/>')
-    legend = top + panel_height + 16
+            if layer in BLOCKED_BY_MACROS:
+                lines.append(f'<rect x="{left + x1:.1f}" y="{top + panel_height - y2:.1f}" width="{x2 - x1:.1f}" '
+                             f'height="{y2 - y1:.1f}" fill="#d0d0d0"/>')
+            lines += outline(left + x1, top + panel_height - y2, x2 - x1, y2 - y1)
+        lines += outline(left, top, panel_width, panel_height, 1.0)
+        for name, x1, x2 in ([(column['name'], column['x1'], column['x2']) for column in columns]
+                             + [(channel['name'], channel['x1'], channel['x2']) for channel in channels]):
+            middle = left + (x1 + x2) / 2 / units * scale
+            lines.append(f'<text x="{middle:.1f}" y="{top + panel_height + 13:.1f}" text-anchor="middle">{name}</text>')
+    legend = top + panel_height + 24
     lines.append(f'<text x="{gap}" y="{legend + 11}">track use in 2 um bins:</text>')
     for index, (limit, shade) in enumerate(zip(LIMITS, COLOURS)):
         x = gap + 150 + index * 62 + (20 if index else 0)
@@ -418,7 +432,7 @@ def main():
     lef = read_lef(args.lef)
     design = read_def(args.def_file, lef)
     if not design['macros']:
-        raise SystemExit(f'no macro of {", ".join(sorted(lef))} placed in {args.def_file}')
+        raise SystemExit(f'no macro of the LEF files placed in {args.def_file}')
     for layer in LAYERS:
         if not len(design['segments'][layer]):
             raise SystemExit(f'no routed {layer} wire in {args.def_file}')
@@ -438,18 +452,24 @@ def main():
     for row in demand:
         lines.append(f'{row["channel"]:>7} {row["y"]:7.1f} {row["M3 used"]:6d} {row["M3 available"]:6d} '
                      f'{100 * row["M3 used"] / row["M3 available"]:6.1f} {row["M5 used"]:6d} '
-                     f'{row["M5 available"]:6d} {100 * row["M5 used"] / row["M5 available"]:6.1f} {row["nets"]:6d}')
+                     f'{row["M5 available"]:6d} {100 * row["M5 used"] / row["M5 available"]:6.1f} '
+                     f'{100 * (row["M3 used"] + row["M5 used"]) / (row["M3 available"] + row["M5 available"]):6.1f} '
+                     f'{row["nets"]:6d}')
     for channel in channels:
         rows = [row for row in demand if row['channel'] == channel['name']]
         peak_m3 = max(rows, key=lambda row: row['M3 used'])
         peak_m5 = max(rows, key=lambda row: row['M5 used'])
+        peak_both = max(rows, key=lambda row: row['M3 used'] + row['M5 used'])
+        both = peak_both['M3 used'] + peak_both['M5 used']
+        room = peak_both['M3 available'] + peak_both['M5 available']
         lines.append(f'channel {channel["name"]} x {channel["x1"] / units:.3f} to {channel["x2"] / units:.3f} um: '
                      f'M3 at most {peak_m3["M3 used"]} of {peak_m3["M3 available"]} '
                      f'({100 * peak_m3["M3 used"] / peak_m3["M3 available"]:.1f}%) at y {peak_m3["y"]:.0f} um, '
                      f'M5 at most {peak_m5["M5 used"]} of {peak_m5["M5 available"]} '
                      f'({100 * peak_m5["M5 used"] / peak_m5["M5 available"]:.1f}%) at y {peak_m5["y"]:.0f} um, '
-                     f'{peak_m5["m5 straps"]} M5 tracks under straps')
-    write_table(out / 'channels.txt', 'channel   y um  M3used  M3 of     M3%  M5used  M5 of     M5%   nets', lines)
+                     f'{peak_m5["m5 straps"]} M5 tracks under straps, M3 and M5 together at most {both} of {room} '
+                     f'({100 * both / room:.1f}%) at y {peak_both["y"]:.0f} um')
+    write_table(out / 'channels.txt', 'channel   y um  M3used  M3 of     M3%  M5used  M5 of     M5%  both%   nets', lines)
 
     # track demand across the corridor under each column
     corridor = corridor_demand(design, columns, 2 * units)
@@ -460,7 +480,7 @@ def main():
     for column in columns:
         rows = [row for row in corridor if row['column'] == column['name']]
         peak = max(rows, key=lambda row: row['nets'])
-        names = ', '.join(macro['name'].split('.')[-2] for macro in column['macros'])
+        names = ', '.join(short_name(macro) for macro in sorted(column['macros'], key=lambda item: -item['box'][3]))
         lines.append(f'column {column["name"]} ({names}) x {column["x1"] / units:.3f} to {column["x2"] / units:.3f}, '
                      f'corridor below {column["bottom"] / units:.3f} um: {min(row["nets"] for row in rows)} to '
                      f'{peak["nets"]} nets, at most M2 {peak["M2 used"]} of {peak["M2 available"]}, '
@@ -483,8 +503,9 @@ def main():
         by_bus = {bus: sum(row['pins'] for row in facing if row['bus'] == bus) for bus, _ in BUSES}
         lines.append(f'channel {channel["name"]}: {sum(by_bus.values())} macro signal pins face it, '
                      + ', '.join(f'{count} {bus}' for bus, count in by_bus.items()))
-    write_table(out / 'pins.txt', 'macro                            master           col faces channel bus         '
-                'pins   of  edge um   low um  high um escape M4trk', lines)
+    write_table(out / 'pins.txt', 'escapes: M2 and M4 wires across a line 0.5 um off the pin edge, over the span of the '
+                'bus\nmacro                            master           col faces channel bus         '
+                'pins   of  edge um   low um  high um escapes M4 tracks', lines)
 
     # congestion picture and its figures by region
     bins = 2 * units
@@ -493,17 +514,31 @@ def main():
     lines = []
     for name, mask in regions.items():
         cells = []
-        for layer in ('M2', 'M3', 'M4', 'M5', 'all'):
+        for layer in ('M5',) if name == 'over the macros' else ('M2', 'M3', 'M4', 'M5', 'all'):
             total = 100 * used[layer][mask].sum() / max(capacity[layer][mask].sum(), 1e-9)
             peak = 100 * share[layer][mask].max()
             cells.append(f'{layer} {total:5.1f}% (bin peak {peak:5.1f}%)')
         lines.append(f'{name:27} ' + '  '.join(cells))
     for layer in ('M2', 'M3', 'M4', 'M5', 'all'):
         row, column = np.unravel_index(np.argmax(share[layer]), share[layer].shape)
+        layers = ', '.join(f'{other} {100 * share[other][row, column]:.0f}%' for other in LAYERS)
         lines.append(f'fullest {layer} bin ({column * 2}, {row * 2}) to ({column * 2 + 2}, {row * 2 + 2}) um: '
-                     f'{100 * share[layer][row, column]:.1f}%')
+                     f'{100 * share[layer][row, column]:.1f}% ({layers})')
+
+    # use across each channel's width, over the height of the columns
+    low = max(column['bottom'] for column in columns) // bins + 1
+    for channel in channels:
+        first = channel['x1'] // bins
+        last = min((channel['x2'] - 1) // bins, share['all'].shape[1] - 1)
+        lines.append(f'channel {channel["name"]} across its width, y {low * 2} um up, 2 um columns from '
+                     f'{first * 2} to {last * 2 + 2} um:')
+        for layer in LAYERS:
+            total = used[layer][low:, first:last + 1].sum(axis=0)
+            supply = capacity[layer][low:, first:last + 1].sum(axis=0)
+            lines.append(f'  {layer} ' + ' '.join(f'{100 * value / room:5.1f}' if room > 0 else '    -'
+                                                  for value, room in zip(total, supply)))
     write_table(out / 'regions.txt', 'routed track use, wire length over open track length in 2 um bins', lines)
-    picture(design, share, used, capacity, args.title, out / 'compact_diagnosis.svg', args.scale)
+    picture(design, columns, channels, share, used, capacity, args.title, out / 'compact_diagnosis.svg', args.scale)
 
 
 if __name__ == '__main__':
