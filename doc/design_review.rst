@@ -341,3 +341,85 @@ Lesser points taken into the change:
 * The bench stays within its time, and the workload run's stimulus is kept, so
   the recorded figures of the earlier configurations do not move.
 
+
+Compact derivative
+------------------
+
+The plan for release 1.4, a compact derivative with the function of release
+1.3 in a slice outline at least 10% smaller and a top to match, was reviewed
+in one round by reading. The review covered the requirements, the plan, the
+draft limits, the floorplan and its records, the configurations, the
+floorplan check and the release 1.3 run record. The rows keep the numbers 18
+to 21 of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 34 14
+
+   * - row
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - test or run
+   * - 18
+     - The draft closed the compact at 1,000 ps from the start with one
+       layout. The requirements ask for a 962 MHz base and a 1.0 GHz revision
+       reached by timing ECO rounds, with both databases, the ECO scripts and
+       each round's figures handed over, and the draft compared 30 ps of
+       setup uncertainty with release 1.3's 31.2 ps.
+     - high
+     - The compact has a base at 1,040 ps with SLVT at most 24% and room for
+       1,000 ps, and a 1.0 GHz revision by at most three rounds on its routed
+       databases, with the base's 31.2 ps and a period goal of 1,000 ps. The
+       compact limits copy the standard product's clocks, and only the die
+       areas differ.
+     - whole runs of the four compact configurations (so-cs1, so-ces1,
+       so-ct1, so-cet1), and the rounds of runs ce-s1 and ce-t1
+   * - 19
+     - If the outline were missed after three attempts, the slice's die-area
+       row would go pending, its run would end OPEN, the top's levels check
+       would be OPEN too, and the top's 168,000 um2 would fail above a slice
+       of about 16,770 um2. The draft still asked for SIGNOFF PASS with
+       release bars in that case.
+     - medium
+     - The fallback is stated: both levels end SIGNOFF OPEN with both
+       die-area rows pending with their figures, the release bars are not
+       claimed, and the README says that the compact is not signed off. The
+       third attempt met the outline (16,741.3 and 167,558 um2), so the
+       fallback was not needed.
+     - the floorplan attempts (runs fa-1 to fa-3), the pending list and the
+       README of release 1.4
+   * - 20
+     - A ``make signoff`` of the compact alone builds no release 1.3 layout,
+       so the sha256 comparison has no step, and the requirements ask it to
+       rebuild every level. The compact top's whole run and its release bar,
+       in sequence, repeat drc and mutants, about 5 to 6 h with the builds.
+     - medium
+     - ``make signoff`` rebuilds every layout of every release to GDS and
+       signs off the four compact configurations. The whole runs are recorded
+       before the release, and the release run may pass ``--release``, so one
+       run per configuration is both the whole run and the bar.
+     - the release 1.4 record, with its wall time and the sha256 comparison
+   * - 21
+     - The height lever's 16,250 um2 left out where the two small maps go.
+       Any column that takes one is 147.6 or 137.2 um tall again, the
+       propagation map in channel 2 at its present width gives no gain, and a
+       width cut leaves 33.2 um for both channels, with channel 1 at 99% in
+       places.
+     - medium
+     - The plan states the height lever's real gain, about 2,400 um2 less any
+       width the maps take, and the diagnosis weighs it against narrower
+       channels. The diagnosis found at most 44.7% of the open M3 and M5
+       tracks used across either channel, and the narrower channels closed
+       with no overflow at global route in the third attempt. The height
+       lever's attempt stopped in global placement.
+     - the diagnosis (run cd-1) and each floorplan attempt with its overflow
+       and WNS (runs fa-1 to fa-3)
+
+Lesser points taken into the derivative:
+
+* ``make signoff-1.3`` takes release 1.3's own checks and reports along.
+* The floorplan check has the compact's own column rule, utilization window
+  (58.5 to 65%), outline, channel and corridor rules, and fails on a
+  lowered macro and on a taller top.
+* The comparison with release 1.3 is made at equal periods and uncertainty.

@@ -791,3 +791,123 @@ tree. Each fixed revision merges its own top GDS from its fixed slice GDS. The
 base-layer claim of the whole block rests on the slice's base-layer check and on
 the mask report of each merged top GDS, which lists the layers whose shapes
 differ from the spare GDS and fails when a base layer differs.
+
+Compact derivative
+------------------
+
+Release 1.4 adds a second product beside the standard one of release 1.3: a
+compact derivative with the same function (selection rule 2 and the drop
+reason), ports, modes, revisions and targets, in a slice outline at least 10%
+smaller and a top to match. It is a new set of base layers at both levels,
+built from the release 1.3 RTL, which is synthesized afresh, so its netlist has
+no patch cells and no unloaded drop inverter.
+
+======= ============ ============================== ===================== ===================
+level   module       configurations                 outline (um)          die area (limit)
+======= ============ ============================== ===================== ===================
+slice   merino_slice ``merino_slice_compact``,      100.008 x 167.4       16,741.3 um2
+                     ``merino_slice_compact_eco``                         (16,750 um2)
+top     merino_top   ``merino_top_compact``,        468.72 x 357.48       167,558 um2
+                     ``merino_top_compact_eco``                           (168,000 um2)
+======= ============ ============================== ===================== ===================
+
+The base revision closes at 1,040 ps and the 1.0 GHz revision at 1,000 ps,
+reached by timing ECO rounds on the routed compact databases under the rules
+of the standard product (see Revisions). Both carry 31.2 ps of setup
+uncertainty, and the ECO configurations state a period goal of 1,000 ps.
+
+Compact slice floorplan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact slice keeps the standard slice's four macro columns, their
+orientations and order, the corridor and the pin sides, and narrows both
+channels from 22.23 to 16.56 um. The reasons come from the diagnosis of the
+release 1.3 slice and from three floorplan attempts, recorded in the run
+records (runs cd-1 and fa-1 to fa-3):
+
+* Routing, not cell area, sets the channel widths, and the demand across the
+  channels is low. At the busiest cut, 260 of 617 M3 tracks and 188 of 373 open
+  M5 tracks cross channel 1, and 241 and 209 cross channel 2, so a quarter less
+  width leaves about 60% of the tracks in use. The tightest spots lie at the
+  pin edges, in the rows under column C and among the selection's compare
+  cells, and a narrower channel does not add to their demand.
+* Every hop of the walk keeps its length, and the channels' widths shorten the
+  crossings. The worst path at 1,000 ps in the standard slice is the
+  selection's compare, with 13 ps of wire, and the level 5 to level 6 hop has
+  187.9 ps of slack. Taking the small maps out of the columns (the height
+  lever) would save about 2,400 um2 but lengthen that hop and add wires to the
+  rows under column C, and its first attempt stopped in global placement,
+  because the flow's channel regions reach down to the lowest macro edge.
+* The propagation map stays at the outer end of column C, beside result
+  memory 0, the selection logic and the response pins, since it is read in
+  the same cycle as the result memories and feeds the selection's first
+  cycle. The association map stays at the outer end of column B, beside the
+  request pins and level 0.
+* A soft placement blockage of 2 x 4 um in channel 1 at the southwest corner
+  of level 5 keeps cells from the pins where level 5's read data turn into the
+  corridor. Without it, global route ended one track short there.
+
+The outline follows from these choices. The height is column C's 147.79 um
+(21.6 + 84 + 42 um of macros and two gaps of two M4 tracks) over a corridor of
+19.4 um, 167.4 um on the row grid. The width is four columns of 16.72 um and
+two channels of 16.564 um, 100.008 um on the site grid, which gives
+16,741.3 um2. The synthesized cells and macros (1,030.5 and 8,849.7 um2) start
+at 59.0% of it. The pins keep their sides: requests over channel 1 and
+responses over channel 2 on the outer edge, and ``cfg_*``, ``clk``,
+``rst_n`` and scan on the inner edge at the corridor. The M5 straps keep
+their pitch of 2.7 um and offset, which clear every SRAM pin edge of the
+compact columns too.
+
+Compact top floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The top is derived from the compact slice's abstract by the standard top's
+floorplan script, with the same strips, keep-out and spine. The slices stand on
+the 0.432 um grid, so the channels are 10.152 um.
+
+============================================ ================= =================
+region                                       x (um)            y (um)
+============================================ ================= =================
+monitor keep-out                             0 to 30           0 to 30
+west strip (top logic)                       0 to 34.13        30 to 351.27
+south row, slices 4 to 7 (MX)                34.13 to 464.62   6.21 to 173.61
+spine                                        34.13 to 464.62   173.61 to 183.87
+north row, slices 0 to 3 (R0)                34.13 to 464.62   183.87 to 351.27
+============================================ ================= =================
+
+Slice p and slice p+4 stand at x = 34.128 + 110.16p. The width is 34.128 +
+4 x 100.008 + 3 x 10.152 + 4.104 = 468.72 um, and the height is the standard
+top's 357.48 um, so the die is 167,558 um2, under the limit of 168,000 um2.
+
+Compact spare cells
+~~~~~~~~~~~~~~~~~~~
+
+The compact has release 1.3's spare set, designed in rather than added to a
+routed layout. The clusters are set down after placement, which follows
+global placement, and before the clock tree, and the placement is legalized
+round them. They are then fixed and marked do-not-touch with their tie nets,
+so no repair of the clock tree, routing or ECO rounds uses or moves them, and
+the tie nets are routed with every other net.
+
+=========== ========================= ======= ========== ========================
+level       clusters                  gates   tie cells  farthest logic cell
+=========== ========================= ======= ========== ========================
+slice       23 full                   184     69         24.9 um
+top         4 full, 8 port            64      20         226.3 um (spine)
+=========== ========================= ======= ========== ========================
+
+The slice's grid is release 1.3's 6 x 8 points over the compact outline, a
+pitch of 16.67 x 20.93 um, less the 25 points that fall on a macro. Each
+cluster stands on the row nearest its point. The top's clusters stand in the
+west strip, inside the configuration region, and in the port strips over each
+slice, as in release 1.3, so a fix in the spine or the channels takes a spare
+from the west strip or a port strip.
+
+Compact revisions
+~~~~~~~~~~~~~~~~~
+
+One ECO round at each level, at 1,000 ps, started at +87.5 ps (slice) and
++72.9 ps (top) in the flow's own timing and changed no cell (runs ce-s1 and
+ce-t1), so the 1.0 GHz revision has the base's layouts, netlists and
+parasitics at both levels. The compact's timing budget is the standard
+product's. Its figures at sign-off are in the run records and the README.
