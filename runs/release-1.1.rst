@@ -50,8 +50,57 @@ gained their goal on ``period_ns`` after runs so-es4 and so-et4, so this is
 their first whole run with it. The goal passed at both levels (1 ns, at most
 1), as did the 1.15 GHz goal (0.87 ns, at most 0.87).
 
+Targets and results
+-------------------
+
+The three revisions of release 1.1 met their targets as below. The figures of
+the base and 1.0 GHz revisions are those of release 1.0. Slack figures are at
+SS (0.63 V, 100 C) with 5% OCV and the clock uncertainty, on extracted
+parasitics. They rest on the typical-only SRAM views, so they are estimates, as
+are the clock, power and IR figures.
+
+================================= ============================= ======================================= ==================
+target                            specification                 measured                                run
+================================= ============================= ======================================= ==================
+clock, base revision              1,040 ps (962 MHz)            slice +97.7 ps, top +92.8 ps            so-s6, so-t8
+clock, 1.0 GHz revision           1,000 ps (1.0 GHz)            slice +77.7 ps, top +69.6 ps            so-es4, so-et4
+clock, 1.15 GHz revision          870 ps (1.15 GHz)             slice +10.7 ps, top +2.6 ps             so-gs1, so-gt1
+ECO changes, 1.0 GHz              3% of instances at most       0 at each level (caps 280 and 91)       so-es4, so-et4
+ECO changes, 1.15 GHz             3% of instances at most       slice 81 (0.87%), top 4 (0.13%)         so-gs1, so-gt1
+hold at SS and FF                 met                           slice +9.2 ps FF, top +9.0 ps FF        so-s6, so-t8
+flat timing, base revision        met                           setup +75.0 ps SS, hold +6.0 ps FF      own-checks
+flat timing, 1.0 GHz revision     met                           setup +55.0 ps SS, hold +6.0 ps FF      own-checks-eco
+flat timing, 1.15 GHz revision    met                           setup +3.1 ps SS, hold +6.0 ps FF       own-checks-grade
+clock insertion, whole block      reported                      mean 456.8 ps SS, 280.6 ps FF           make reports
+clock skew, rising-edge flops     reported                      34.8 ps SS, 26.7 ps FF                  make reports
+lookup slots                      100% of cycles less bubbles   100.00%                                 bench workload
+latency                           24 cycles at most             22 cycles                               bench workload
+trie level hop                    2 cycles at most              2 cycles by construction                spec
+SLVT share, base and later        24% and 28% at most           slice 0.1%, top 0% of logic cells       check-vt
+slice outline                     18,450 to 18,825 um2          18,639.7 um2 (111.348 x 167.4 um)       so-s6
+top outline                       184,000 um2 at most           183,773 um2 (514.08 x 357.48 um)        so-t8
+slice starting utilization        53%                           53.2% of the rows (55.7% routed)        so-s6
+synthesized size                  21,000 and 3,600 cells at     6,811 a slice, 1,107 at the top         so-s6, so-t8
+                                  most
+channels and spine                12 um at most                 10.04 um channels, 10.26 um spine       so-t8
+slice and top layers              M1-M5, M1-M7                  held by the floorplan check             make ci
+static IR drop                    3% (1.0% slice, 2.0% top)     slice 0.32%, top 1.16%                  so-s6, so-t8
+static IR drop, later revisions   3% (1.0% slice, 2.0% top)     1.0 GHz 0.33%, 1.18%; 1.15 GHz 0.37%,   so-es4 to so-gt1
+                                                                1.27%
+power at the workload             reported                      slice 79.2 mW, top 634.3 mW at 870 ps   so-gs1, so-gt1
+scan shift                        100 MHz                       all 18 chains shift, every revision     own-checks
+sign-off                          SIGNOFF PASS at both levels   PASS at both levels, every revision     so-s6 to so-gt1
+================================= ============================= ======================================= ==================
+
+The clock figures are the arrival of ``clk`` at the flops from the block's
+``clk`` pin, in flat timing on the routed layouts of both levels. The figures
+of each level and corner are in the integration notes.
+
 The README's figures
 --------------------
+
+The README column holds the figures as the README gave them at the
+release, which are those of Targets and results above.
 
 =================================== ======================================= ======================================= =========
 figure                              README                                  release run                             equal
@@ -81,7 +130,7 @@ scan shift                          all 18 chains, every revision           all 
 sign-off                            PASS at both levels, every revision     PASS in all six runs                    yes
 =================================== ======================================= ======================================= =========
 
-Three rows of the README were not measured by this run. The starting
+Three rows of the target table were not measured by this run. The starting
 utilization of 53.2% and the layers come from the floorplan check of ``make
 ci``, and the channel and spine widths from the floorplan. The release's
 databases equal those of runs so-s6 to so-gt1, so these figures stand for it

@@ -52,8 +52,41 @@ passed, so their figures did not move with the new bench.
 ``make handoff`` then ran in the clone and passed all 600 items of its read
 check, for the six hand-off folders, each with a DEF of both levels.
 
+Targets and results
+-------------------
+
+The three patched revisions of release 1.2 met their targets as below.
+Slack figures are at SS (0.63 V, 100 C) with 5% OCV and the clock
+uncertainty, on extracted parasitics. They rest on the typical-only SRAM
+views, so they are estimates, as are the power and IR figures.
+
+================================= ============================= ======================================= ==================
+target                            specification                 measured                                run
+================================= ============================= ======================================= ==================
+clock, patched base               1,040 ps (962 MHz)            slice +97.7 ps, top +92.8 ps            so-bs1, so-bt1
+clock, patched 1.0 GHz            1,000 ps (1.0 GHz)            slice +68.9 ps, top +69.6 ps            so-bes1, so-bet1
+clock, patched 1.15 GHz           870 ps (1.15 GHz)             slice +10.8 ps, top +2.6 ps             so-bgs1, so-bgt1
+hold at SS and FF                 met                           slice +9.2 ps FF, top +9.0 and +9.3 ps  so-bs1 to so-bgt1
+flat timing, patched revisions    met                           setup +75.0, +52.5 and +3.0 ps SS,      own-checks-blackhole
+                                                                hold +6.0 ps FF
+selection patch                   as small as the change allows 98 cells added, none removed, 136 pins  pb-1, pg-1
+                                                                reconnected in each slice layout
+equivalence with the changed RTL  every point proved            1,110 of 1,110 points in each layout    own-checks-blackhole
+timing changes, patched 1.15 GHz  3% of instances at most       slice 102 (1.09%), top 4 (0.13%)        pg-1, so-bgs1
+SLVT share                        24% and 28% at most           slice 0.1% and 0.2%, top 0%             check-vt
+static IR drop                    3% (1.0% slice, 2.0% top)     slice 0.32% to 0.37%, top 1.16% to      so-bs1 to so-bgt1
+                                                                1.27%
+power at the workload             reported                      slice 79.2 mW, top 634.6 mW at 870 ps   so-bgs1, so-bgt1
+new cases on the release 1.1 RTL  fail                          the ten select cases where the rules    tb-r11
+                                                                differ fail, and only they
+sign-off                          SIGNOFF PASS at both levels   PASS at both levels, every revision     so-bs1 to so-bgt1
+================================= ============================= ======================================= ==================
+
 The README's figures
 --------------------
+
+The README column holds the figures as the README gave them at the
+release, most of them in Targets and results above.
 
 =================================== ======================================= ======================================= =========
 figure                              README                                  release run                             equal

@@ -191,6 +191,38 @@ merino_slice-spare-grade,setup_slack_ns,0.01078
 merino_slice-spare-grade,synth_cells,6879
 merino_slice-spare-grade,timed_endpoints,10476
 merino_slice-spare-grade,wire_length_um,142577
+merino_slice_compact,bench_latency_cycles,22
+merino_slice_compact,bench_lookup_slots_pct,100
+merino_slice_compact,bench_workload_end_ns,6458.8
+merino_slice_compact,bench_workload_start_ns,2298.8
+merino_slice_compact,cell_area_um2,1418.69
+merino_slice_compact,core_area_um2,16687.3
+merino_slice_compact,die_area_um2,16741.3
+merino_slice_compact,excepted_endpoints,0
+merino_slice_compact,exceptions,2
+merino_slice_compact,hold_slack_ns,0.009408
+merino_slice_compact,period_ns,1.04
+merino_slice_compact,power_mw,72.0671
+merino_slice_compact,setup_slack_ns,0.113218
+merino_slice_compact,synth_cells,6852
+merino_slice_compact,timed_endpoints,10476
+merino_slice_compact,wire_length_um,118680
+merino_slice_compact_eco,bench_latency_cycles,22
+merino_slice_compact_eco,bench_lookup_slots_pct,100
+merino_slice_compact_eco,bench_workload_end_ns,6210.4
+merino_slice_compact_eco,bench_workload_start_ns,2210.4
+merino_slice_compact_eco,cell_area_um2,1418.69
+merino_slice_compact_eco,core_area_um2,16687.3
+merino_slice_compact_eco,die_area_um2,16741.3
+merino_slice_compact_eco,excepted_endpoints,0
+merino_slice_compact_eco,exceptions,2
+merino_slice_compact_eco,hold_slack_ns,0.009408
+merino_slice_compact_eco,period_ns,1
+merino_slice_compact_eco,power_mw,73.4476
+merino_slice_compact_eco,setup_slack_ns,0.093219
+merino_slice_compact_eco,synth_cells,6852
+merino_slice_compact_eco,timed_endpoints,10476
+merino_slice_compact_eco,wire_length_um,118680
 merino_top,bench_latency_cycles,22
 merino_top,bench_lookup_slots_pct,100
 merino_top,bench_workload_end_ns,6458.8
