@@ -104,4 +104,14 @@ r1.3-b2  top          release bars +2.6     0        +9.0     n/a        0      
 drc-13   slice        drc, seeds   n/a      n/a      n/a      n/a        0         four new GDS, seeds 2, 3, PASS
 drc-13t  top          drc, seed 2  n/a      n/a      n/a      n/a        0         fixed, 870 ps, 375 windows, PASS
 drc-13u  top          drc, seed 2  n/a      n/a      n/a      n/a        0         other three new tops, PASS
+cd-1     slice        diagnosis    +52.4    0        n/a      0          n/a       release 1.3 base at 1,000 ps
+fa-1     slice        route        +69.4    0        +9.1     1 track    0         compact, 16,741.3 die
+fa-2     slice        placement    failed   failed   n/a      n/a        n/a       compact, 16,535.2 die, GPL-0303
+fa-3     slice        final        +107.5   0        +9.8     0          0         compact, 16,741.3 die
+ct-1     top          final        +96.1    0        +7.6     0          0         compact, 167,558 die
+ce-s1    slice        ECO round 1  +87.5    0        +9.8     n/a        0         compact, 0 changed, 1,000 ps
+ce-t1    top          ECO round 1  +72.9    0        +7.6     n/a        0         compact, 0 changed, 1,000 ps
+so-cs1   slice        sign-off     +113.2   0        +9.4     0          0         compact, 1,040 ps, PASS
+so-ces1  slice        sign-off     +93.2    0        +9.4     0          0         compact, 1,000 ps, PASS
+drc-14s  slice        drc, seeds   n/a      n/a      n/a      n/a        0         compact, seeds 2, 3, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
