@@ -289,6 +289,7 @@ $(foreach revision,$(COMPACT_REVISIONS),$(eval $(call compact_checks,$(revision)
 .PHONY: own-checks-compact
 own-checks-compact: $(foreach revision,$(COMPACT_REVISIONS),own-checks-compact-$(revision))
 	$(MAKE) check-reset-x RESET_X_RTL="$(REASON_RESET_RTL)" RESET_X_OUT=$(COMPACT_CHECKS)/reset_x
+	$(MAKE) compact-floorplan compact-floorplan-fault COMPACT_CHECK_DEPS=
 
 # clock and budget reports of both compact revisions
 REPORT_SLICE_FINAL_compact = $(COMPACT_SLICE_FINAL_base)

@@ -3,7 +3,9 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_SCRIPTS = flow/handoff
 HANDOFF_CHECK = $(HANDOFF)/check
 HANDOFF_FAULT = $(HANDOFF)/fault
-HANDOFF_REVISIONS = base eco grade blackhole blackhole-eco blackhole-grade reason reason-eco reason-grade
+HANDOFF_COMPACT_REVISIONS = $(foreach revision,$(COMPACT_REVISIONS),compact$(REVISION_DASH_$(revision)))
+HANDOFF_REVISIONS = base eco grade blackhole blackhole-eco blackhole-grade reason reason-eco reason-grade \
+  $(HANDOFF_COMPACT_REVISIONS)
 HANDOFF_LEVELS = $(SLICE) merino_top
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
@@ -66,6 +68,50 @@ $(GRADE_TOP_VIEWS)/merino_top_%.lib: $(GRADE_TOP_DEF) $(GRADE_TOP_VIEWS_SDC) $(G
 $(GRADE_TOP_VIEWS)/merino_top.v $(GRADE_TOP_VIEWS)/merino_top.spef: $(GRADE_TOP_VIEWS)/%: $(GRADE_TOP_DEF)
 	@mkdir -p $(@D)
 	cp $(GRADE_TOP_FINAL)/$* $@
+
+# views of the compact tops
+# The compact top's own make has the top's rules for its layout and views, so
+# the rules that call that make stay out of it, or it would call itself.
+CTOP_VIEWS = $(CTOP)/views
+CTOP_VIEW_FILES = $(CTOP_VIEWS)/merino_top.lef $(foreach corner,$(TOP_CORNERS),$(CTOP_VIEWS)/merino_top_$(corner).lib) \
+  $(CTOP_VIEWS)/merino_top.v $(CTOP_VIEWS)/merino_top.spef $(CTOP_VIEWS)/merino_top.sdc
+
+ifneq ($(TOP_BUILD),$(CTOP))
+$(CTOP)/final.odb $(CTOP)/final/merino_top.def $(CTOP)/final/merino_top.gds $(CTOP)/final/merino_top.scan_chains.txt \
+  $(CTOP)/spares/spares.txt: FORCE | compact-top
+
+$(CTOP_VIEW_FILES) &: FORCE | compact-top
+	$(CTOP_MAKE) top-views
+endif
+
+CECO_TOP_VIEWS = $(CECO_TOP)/views
+CECO_TOP_VIEWS_SDC = $(CECO_TOP_VIEWS)/merino_top.sdc
+CECO_TOP_VIEW_FILES = $(CECO_TOP_VIEWS)/merino_top.lef $(foreach corner,$(TOP_CORNERS),$(CECO_TOP_VIEWS)/merino_top_$(corner).lib) \
+  $(CECO_TOP_VIEWS)/merino_top.v $(CECO_TOP_VIEWS)/merino_top.spef
+
+$(CECO_TOP_VIEWS_SDC): $(CTOP_VIEWS)/merino_top.sdc $(ECO_SDC)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(CECO_TOP_VIEWS)/merino_top.lef: $(CECO_TOP)/final/merino_top.def $(TOP_SCRIPTS)/views_lef.tcl $(SLICE_SCRIPTS)/abstract_clearance.py
+	$(call tool_setting,PNR_ABSTRACT_ARGS)
+	@mkdir -p $(@D) $(CECO_TOP)/abstract
+	IN=$(CECO_TOP)/final/merino_top.odb VIEWS_DIR=$(CECO_TOP)/abstract ABSTRACT_ARGS="$(PNR_ABSTRACT_ARGS)" $(PNR_RUN) $(TOP_SCRIPTS)/views_lef.tcl \
+	  > $(CECO_TOP)/views_lef.log 2>&1 || { tail -n 40 $(CECO_TOP)/views_lef.log; exit 1; }
+	$(GDS_RUN) $(SLICE_SCRIPTS)/abstract_clearance.py --lef $(CECO_TOP)/abstract/merino_top.lef --tech $(TOP_TECH_LEF) \
+	  --out $@ >> $(CECO_TOP)/views_lef.log 2>&1 || { tail -n 20 $(CECO_TOP)/views_lef.log; exit 1; }
+	@tail -n 1 $(CECO_TOP)/views_lef.log
+
+$(CECO_TOP_VIEWS)/merino_top_%.lib: $(CECO_TOP)/final/merino_top.def $(CECO_TOP_VIEWS_SDC) $(CECO_SLICE_VIEWS)/$(SLICE)_%.lib \
+  $(TOP_SCRIPTS)/views_lib.tcl
+	IN=$(CECO_TOP)/final/merino_top.odb CORNER_LIBS="$(strip $(call top_libs,$*)) $(CECO_SLICE_VIEWS)/$(SLICE)_$*.lib" \
+	  VIEWS_SDC=$(CECO_TOP_VIEWS_SDC) CLOCK_PERIOD=$(ECO_PERIOD) SPEF=$(CECO_TOP)/final/merino_top.spef \
+	  PLATFORM_DIR=$(TOP_PLATFORM) VIEWS_DIR=$(CECO_TOP_VIEWS) VIEWS_CORNER=$* $(PNR_RUN) $(TOP_SCRIPTS)/views_lib.tcl \
+	  > $(CECO_TOP)/views_$*.log 2>&1 || { tail -n 40 $(CECO_TOP)/views_$*.log; exit 1; }
+
+$(CECO_TOP_VIEWS)/merino_top.v $(CECO_TOP_VIEWS)/merino_top.spef: $(CECO_TOP_VIEWS)/%: $(CECO_TOP)/final/merino_top.def
+	@mkdir -p $(@D)
+	cp $(CECO_TOP)/final/$* $@
 
 # views of the patched tops
 # The top's layout is the released one, so its abstract is too. Its timing models
@@ -183,6 +229,42 @@ $(HANDOFF)/reason$(REVISION_DASH_$(1))/spares.txt: $(SPARE_SLICE_LAYOUT_$(REVISI
 endef
 $(foreach revision,$(RELEASE_REVISIONS),$(eval $(call reason_top_views,$(revision))))
 
+# compact revisions
+# Both revisions list the spares of the compact's own spare stages, which no
+# repair or ECO round touches.
+$(CSLICE_CHAINS): $(CSLICE_FINAL_DEF)
+$(CSLICE_RESULTS)/spares.txt: $(CSLICE_SPARED)
+
+COMPACT_TOP_VIEWS_base = $(CTOP_VIEWS)
+COMPACT_TOP_VIEWS_eco = $(CECO_TOP_VIEWS)
+
+# handoff_compact: revision of the compact
+define handoff_compact
+HANDOFF_compact$(REVISION_DASH_$(1))_$(SLICE)_GDS = $(COMPACT_SLICE_FINAL_$(1))/$(SLICE).gds
+HANDOFF_compact$(REVISION_DASH_$(1))_$(SLICE)_DEF = $(COMPACT_SLICE_FINAL_$(1))/$(SLICE).def
+HANDOFF_compact$(REVISION_DASH_$(1))_$(SLICE)_VIEWS = $(COMPACT_VIEWS_$(1))
+HANDOFF_compact$(REVISION_DASH_$(1))_$(SLICE)_CHAINS = $(CSLICE_CHAINS)
+HANDOFF_compact$(REVISION_DASH_$(1))_merino_top_GDS = $(COMPACT_TOP_FINAL_$(1))/merino_top.gds
+HANDOFF_compact$(REVISION_DASH_$(1))_merino_top_DEF = $(COMPACT_TOP_FINAL_$(1))/merino_top.def
+HANDOFF_compact$(REVISION_DASH_$(1))_merino_top_VIEWS = $(COMPACT_TOP_VIEWS_$(1))
+HANDOFF_compact$(REVISION_DASH_$(1))_merino_top_CHAINS = $(CTOP)/final/merino_top.scan_chains.txt
+HANDOFF_compact$(REVISION_DASH_$(1))_PERIOD = $(REVISION_PERIOD_$(1))
+HANDOFF_compact$(REVISION_DASH_$(1))_EXTRA = $(HANDOFF)/compact$(REVISION_DASH_$(1))/spares.txt
+
+$(HANDOFF)/compact$(REVISION_DASH_$(1))/spares.txt: $(CSLICE_RESULTS)/spares.txt $(CTOP)/spares/spares.txt eco/spare_list.py
+	@mkdir -p $$(@D)
+	python3 eco/spare_list.py --slice $(CSLICE_RESULTS)/spares.txt --top $(CTOP)/spares/spares.txt \
+	  --revision compact$(REVISION_DASH_$(1)) --out $$@
+
+$(HANDOFF_CHECK)/compact$(REVISION_DASH_$(1))/spares.check: $(HANDOFF)/compact$(REVISION_DASH_$(1))/spares.txt \
+  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/compact$(REVISION_DASH_$(1))/$(level).def) $(HANDOFF_SCRIPTS)/spare_check.py
+	@mkdir -p $$(@D)
+	@python3 $(HANDOFF_SCRIPTS)/spare_check.py --spares $(HANDOFF)/compact$(REVISION_DASH_$(1))/spares.txt \
+	  --defs $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/compact$(REVISION_DASH_$(1))/$(level).def) \
+	  --label compact$(REVISION_DASH_$(1)) > $$@ 2>&1 || echo "FAIL compact$(REVISION_DASH_$(1)) spares: the check stopped" >> $$@
+endef
+$(foreach revision,$(COMPACT_REVISIONS),$(eval $(call handoff_compact,$(revision))))
+
 # clock periods that the read check expects
 HANDOFF_base_PERIOD = 1040
 HANDOFF_eco_PERIOD = $(ECO_PERIOD)
@@ -193,7 +275,8 @@ HANDOFF_SHIFT_PERIOD = 10000
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(2),.gds .def .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-# The ECOs and the patch keep every flop, so every revision shifts through the base's chains.
+# The ECOs and the patch keep every flop, so every revision shifts through its base's
+# chains. The compact is placed afresh, so its revisions name their own.
 HANDOFF_$(SLICE)_CHAINS = $(SLICE_FINAL)/$(SLICE).scan_chains.txt
 HANDOFF_merino_top_CHAINS = $(TOP_FINAL)/merino_top.scan_chains.txt
 
@@ -206,7 +289,8 @@ handoff_slice_files = $(if $(filter $(SLICE),$(2)),,$(HANDOFF)/$(1)/$(SLICE).lef
 
 # the func mode of each later revision runs at its own period, with the uncertainty file
 # handoff_constraints: revision, level, mode
-HANDOFF_LATER_FUNC = eco-func grade-func blackhole-eco-func blackhole-grade-func reason-eco-func reason-grade-func
+HANDOFF_LATER_FUNC = eco-func grade-func blackhole-eco-func blackhole-grade-func reason-eco-func reason-grade-func \
+  compact-eco-func
 handoff_constraints = constraints/$(2)_$(3).sdc $(if $(filter $(HANDOFF_LATER_FUNC),$(1)-$(3)),$(ECO_SDC))
 handoff_period_env = $(if $(filter $(HANDOFF_LATER_FUNC),$(1)-$(2)),CLOCK_PERIOD=$(HANDOFF_$(1)_PERIOD))
 handoff_period = $(if $(filter func,$(2)),$(HANDOFF_$(1)_PERIOD),$(HANDOFF_SHIFT_PERIOD))
@@ -231,7 +315,7 @@ $(HANDOFF)/$(1)/$(2).def: $(HANDOFF_$(1)_$(2)_DEF)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(2).scan_chains.txt: $(HANDOFF_$(2)_CHAINS)
+$(HANDOFF)/$(1)/$(2).scan_chains.txt: $(or $(HANDOFF_$(1)_$(2)_CHAINS),$(HANDOFF_$(2)_CHAINS))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -286,25 +370,60 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
-HANDOFF_RESULTS = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
+# handoff_results: revisions
+handoff_results = $(foreach revision,$(1),$(foreach level,$(HANDOFF_LEVELS),\
   $(HANDOFF_CHECK)/$(revision)/$(level).layout $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
-  $(HANDOFF_CHECK)/$(revision)/$(level)_$(corner)_$(mode).read))))
+  $(HANDOFF_CHECK)/$(revision)/$(level)_$(corner)_$(mode).read))) \
+  $(if $(filter $(HANDOFF_COMPACT_REVISIONS),$(revision)),$(HANDOFF_CHECK)/$(revision)/spares.check))
+HANDOFF_RESULTS = $(call handoff_results,$(HANDOFF_REVISIONS))
+HANDOFF_COMPACT_RESULTS = $(call handoff_results,$(HANDOFF_COMPACT_REVISIONS))
 
-.PHONY: handoff handoff-views handoff-check handoff-check-fault eco-top-views grade-top-views
+# handoff_summary: file of all results
+define handoff_summary
+	@cat $^ > $(1)
+	@cat $(1)
+	@for result in $^; do grep -q '^PASS' $$result || { echo "FAIL $$result holds no result"; exit 1; }; done
+	@if grep -q '^FAIL' $(1); then \
+	  echo "$@: $$(grep -c '^FAIL' $(1)) items failed"; exit 1; fi
+	@echo "$@: all $$(grep -c '^PASS' $(1)) items passed"
+endef
+
+.PHONY: handoff handoff-views handoff-check handoff-check-fault eco-top-views grade-top-views compact-eco-top-views \
+  handoff-compact handoff-compact-views handoff-compact-check handoff-compact-fault
 eco-top-views: $(ECO_TOP_VIEW_FILES)
 grade-top-views: $(GRADE_TOP_VIEW_FILES)
+compact-eco-top-views: $(CECO_TOP_VIEW_FILES)
 handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest.txt)
 
 handoff: handoff-views
 	$(MAKE) handoff-check
 
 handoff-check: $(HANDOFF_RESULTS)
-	@cat $^ > $(HANDOFF_CHECK)/results.txt
-	@cat $(HANDOFF_CHECK)/results.txt
-	@for result in $^; do grep -q '^PASS' $$result || { echo "FAIL $$result holds no result"; exit 1; }; done
-	@if grep -q '^FAIL' $(HANDOFF_CHECK)/results.txt; then \
-	  echo "handoff-check: $$(grep -c '^FAIL' $(HANDOFF_CHECK)/results.txt) items failed"; exit 1; fi
-	@echo "handoff-check: all $$(grep -c '^PASS' $(HANDOFF_CHECK)/results.txt) items passed"
+	$(call handoff_summary,$(HANDOFF_CHECK)/results.txt)
+
+# the compact revisions alone, from the compact layouts
+handoff-compact-views: $(foreach revision,$(HANDOFF_COMPACT_REVISIONS),$(HANDOFF)/$(revision)/manifest.txt)
+
+handoff-compact: handoff-compact-views
+	$(MAKE) handoff-compact-check
+
+handoff-compact-check: $(HANDOFF_COMPACT_RESULTS)
+	$(call handoff_summary,$(HANDOFF_CHECK)/results_compact.txt)
+
+# the spare check must fail on a list with one slice spare 0.216 um off its place
+HANDOFF_SPARE_FAULT = $(HANDOFF_FAULT)/spare-place
+
+handoff-compact-fault: $(HANDOFF)/compact/spares.txt $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/compact/$(level).def) \
+  $(HANDOFF_SCRIPTS)/spare_check.py
+	@rm -rf $(HANDOFF_SPARE_FAULT)
+	@mkdir -p $(HANDOFF_SPARE_FAULT)
+	awk '$$1 == "$(SLICE)" && $$2 == "spare_r0c0_inv" { $$5 = sprintf("%.3f", $$5 + 0.216) } { print }' \
+	  $(HANDOFF)/compact/spares.txt > $(HANDOFF_SPARE_FAULT)/spares.txt
+	! cmp -s $(HANDOFF)/compact/spares.txt $(HANDOFF_SPARE_FAULT)/spares.txt
+	python3 $(HANDOFF_SCRIPTS)/spare_check.py --spares $(HANDOFF_SPARE_FAULT)/spares.txt \
+	  --defs $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/compact/$(level).def) --label spare-place > $(HANDOFF_SPARE_FAULT)/result.txt
+	grep '^FAIL spare-place $(SLICE) spares: .*spare_r0c0_inv' $(HANDOFF_SPARE_FAULT)/result.txt
+	grep '^PASS spare-place merino_top spares:' $(HANDOFF_SPARE_FAULT)/result.txt
 
 # the read check must fail on each of these copies of the base top's views
 HANDOFF_FAULT_ENV = $(call handoff_read_env,base,merino_top,SS,func)
