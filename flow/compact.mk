@@ -82,6 +82,9 @@ $(eval $(call compact_slice_stage,$(CSLICE_ROUTED),$(CSLICE_FINAL_ENV),\
 
 $(eval $(call slice_gds,$(CSLICE)))
 
+# the final stage writes the database that the rounds and views start from
+$(CSLICE_RESULTS)/6_final.odb: $(CSLICE_FINAL_DEF)
+
 # views for the top, one session for each corner, from an SDC without the driving cell
 CSLICE_ABSTRACT_FILES = $(CSLICE_ABSTRACT)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(CSLICE_ABSTRACT)/$(SLICE)_$(corner).lib) \
   $(CSLICE_ABSTRACT)/$(SLICE).v $(CSLICE_ABSTRACT)/$(SLICE).spef
