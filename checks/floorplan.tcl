@@ -103,6 +103,36 @@ if {$::env(LEVEL) eq "slice"} {
     pass "columns [join $lefts {, }], pin edges facing the two channels"
   }
 
+  # straps clear of the pin edges
+  # An M5 strap within 0.15 um of an sram's pin edge puts its M4 to M5 vias
+  # beside the ends of the pin wires, closer than M4's spacing.
+  set straps {}
+  foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    if {$net eq "NULL"} { fail "no $supply net" ; continue }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} { continue }
+        lappend straps [list [um [$shape xMin]] [um [$shape xMax]]]
+      }
+    }
+  }
+  set straps [lsort -unique $straps]
+  if {![llength $straps]} { fail "no M5 strap" }
+  set crowded 0
+  foreach inst $macros {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set edge [expr {[$inst getOrient] eq "MY" ? $x1 : $x0}]
+    foreach strap $straps {
+      lassign $strap left right
+      if {$edge > $left - 0.15 && $edge < $right + 0.15} {
+        fail "M5 strap at [format %.3f $left] to [format %.3f $right] um within 0.15 um of the pin edge of [$inst getName] at [format %.3f $edge] um"
+        incr crowded
+      }
+    }
+  }
+  if {!$crowded} { pass "[llength $straps] M5 straps, each at least 0.15 um from every sram pin edge" }
+
   # pin sides
   set middle [expr {($die_x0 + $die_x1) / 2.0}]
   foreach pin [pin_boxes] {
@@ -145,7 +175,7 @@ if {$::env(LEVEL) eq "slice"} {
 
   # compact outline and columns
   # Every column hangs from the north edge in its planned order, the channels
-  # keep their width and the corridor its height, within the die-area goal.
+  # keep their planned widths and the corridor its height, within the die-area goal.
   if {[info exists ::env(RULES)] && $::env(RULES) eq "compact"} {
     set area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
     if {$area > 16750.0} { fail "die [format %.1f $area] um2, 16,750 um2 at most" } else { pass "die [format %.1f $area] um2" }
@@ -160,6 +190,8 @@ if {$::env(LEVEL) eq "slice"} {
       lassign [box_of $inst] x0 y0 x1 y1
       lappend stacks [list [$inst getName] $x0 $y0 $x1 $y1]
     }
+    # column B's macros stand 1 um apart, the others two M4 tracks
+    set spacing {0.2 1.1 0.2 0.2}
     set column 0
     set bottoms {}
     foreach patterns $planned {
@@ -169,7 +201,8 @@ if {$::env(LEVEL) eq "slice"} {
         set found [lsearch -inline -glob -index 0 $stacks $pattern]
         if {$found eq ""} { fail "no macro matches $pattern" ; continue }
         lassign $found name x0 y0 x1 y1
-        if {$top - $y1 > 0.2} { fail "$name stands [format %.3f [expr {$top - $y1}]] um below [expr {$previous eq "" ? "the north edge" : $previous}], its column hangs from the north edge" }
+        set allowed [expr {$previous eq "" ? 0.2 : [lindex $spacing $column]}]
+        if {$top - $y1 > $allowed} { fail "$name stands [format %.3f [expr {$top - $y1}]] um below [expr {$previous eq "" ? "the north edge" : $previous}], [format %.1f $allowed] um at most in its column" }
         set top $y0
         set previous $name
         lappend column_x($column) $x0 $x1
@@ -180,8 +213,8 @@ if {$::env(LEVEL) eq "slice"} {
     if {[array size column_x] == 4} {
       set channel1 [expr {[tcl::mathfunc::min {*}$column_x(1)] - [tcl::mathfunc::max {*}$column_x(0)]}]
       set channel2 [expr {[tcl::mathfunc::min {*}$column_x(3)] - [tcl::mathfunc::max {*}$column_x(2)]}]
-      foreach name {channel1 channel2} width [list $channel1 $channel2] {
-        if {$width < 16.5 || $width > 16.6} { fail "$name [format %.3f $width] um, 16.56 um planned" } else { pass "$name [format %.3f $width] um" }
+      foreach name {channel1 channel2} width [list $channel1 $channel2] planned {17.4 15.728} {
+        if {abs($width - $planned) > 0.05} { fail "$name [format %.3f $width] um, $planned um planned" } else { pass "$name [format %.3f $width] um" }
       }
       set corridor [expr {[tcl::mathfunc::min {*}$bottoms] - $die_y0}]
       if {$corridor < 19.4} { fail "corridor [format %.2f $corridor] um, 19.4 um at least" } else { pass "corridor [format %.2f $corridor] um" }

@@ -373,8 +373,8 @@ to 21 of that review.
        databases, with the base's 31.2 ps and a period goal of 1,000 ps. The
        compact limits copy the standard product's clocks, and only the die
        areas differ.
-     - whole runs of the four compact configurations (so-cs1, so-ces1,
-       so-ct1, so-cet1), and the rounds of runs ce-s1 and ce-t1
+     - whole runs of the four compact configurations (so-cs2, so-ces2,
+       so-ct2, so-cet2), and the rounds of runs ce-s2 and ce-t2
    * - 19
      - If the outline were missed after three attempts, the slice's die-area
        row would go pending, its run would end OPEN, the top's levels check
@@ -385,9 +385,9 @@ to 21 of that review.
      - The fallback is stated: both levels end SIGNOFF OPEN with both
        die-area rows pending with their figures, the release bars are not
        claimed, and the README says that the compact is not signed off. The
-       third attempt met the outline (16,741.3 and 167,558 um2), so the
-       fallback was not needed.
-     - the floorplan attempts (runs fa-1 to fa-3), the pending list and the
+       fifth attempt met the outline (16,741.3 and 167,558 um2) and closed,
+       so the fallback was not needed.
+     - the floorplan attempts (runs fa-1 to fa-5), the pending list and the
        README of release 1.4
    * - 20
      - A ``make signoff`` of the compact alone builds no release 1.3 layout,
@@ -411,15 +411,17 @@ to 21 of that review.
        width the maps take, and the diagnosis weighs it against narrower
        channels. The diagnosis found at most 44.7% of the open M3 and M5
        tracks used across either channel, and the narrower channels closed
-       with no overflow at global route in the third attempt. The height
-       lever's attempt stopped in global placement.
+       with no overflow at global route in the fifth attempt, with the strap
+       pairs clear of every pin edge. The height lever's attempt stopped in
+       global placement.
      - the diagnosis (run cd-1) and each floorplan attempt with its overflow
-       and WNS (runs fa-1 to fa-3)
+       and WNS (runs fa-1 to fa-5)
 
 Lesser points taken into the derivative:
 
 * ``make signoff-1.3`` takes release 1.3's own checks and reports along.
 * The floorplan check has the compact's own column rule, utilization window
-  (58.5 to 65%), outline, channel and corridor rules, and fails on a
-  lowered macro and on a taller top.
+  (58.5 to 65%), outline, channel and corridor rules, holds every M5 strap
+  0.15 um from every SRAM pin edge, and fails on a lowered macro, a macro
+  moved under a strap pair and a taller top.
 * The comparison with release 1.3 is made at equal periods and uncertainty.

@@ -235,7 +235,7 @@ The compact derivative of release 1.4 is a hard block of 468.72 x 357.48 um
 (167,558 um2), routed on M1 to M7, with the ports, behaviour, clock, reset,
 scan and port budgets of the standard block (Merino-RLE specification,
 Compact derivative). Its slices are 100.008 x 167.4 um. Only the positions
-below differ, as routed in run ct-1.
+below differ, as routed in run ct-2.
 
 .. list-table::
    :header-rows: 1
@@ -247,16 +247,16 @@ below differ, as routed in run ct-1.
    * - ``req_valid[p]``, ``req_ready[p]``, ``rsp_valid[p]`` and pipeline p's
        bits of ``req_data`` and ``rsp_data``, for p = 0 to 3
      - north
-     - over slice p, x = 54.3 + 110.16p to 111.0 + 110.16p
+     - over slice p, x = 54.4 + 110.16p to 111.2 + 110.16p
    * - the same ports of pipelines 4 to 7
      - south
-     - over slice p, x = 54.3 + 110.16(p-4) to 111.0 + 110.16(p-4)
+     - over slice p, x = 54.4 + 110.16(p-4) to 111.2 + 110.16(p-4)
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - west
      - y = 169.2 to 187.4, at the spine (``clk`` at y = 178.76 on M4)
 
-Within a pipeline's span the request pins stand at x = 54.3 + 110.16p to
-66.4 + 110.16p and the response pins at 105.5 + 110.16p to 111.0 + 110.16p.
+Within a pipeline's span the request pins stand at x = 54.4 + 110.16p to
+67.1 + 110.16p and the response pins at 105.8 + 110.16p to 111.2 + 110.16p.
 The keep-out is the standard block's, 30 x 30 um at the southwest corner.
 
 The supply pins are the M7 straps, 0.544 um wide at a pitch of 5.4 um for
@@ -264,22 +264,22 @@ each net as in the standard block, 173 straps in all over the narrower
 block. The chip's grid must join every one of them.
 
 The clock figures are the arrival of ``clk`` at the clock pins, counted from
-the ``clk`` pin, from ``make compact-reports`` on the layouts of runs ct-1
-and the compact slice. The 1.0 GHz revision has the same layout and the same
+the ``clk`` pin, from ``make compact-reports`` on the layouts of run ct-2
+and the compact slice of run fa-5. The 1.0 GHz revision has the same layout and the same
 figures.
 
 ========================================= ======= ======================== ========== ==========
 sinks                                     corner  insertion (min to max)   mean       skew
 ========================================= ======= ======================== ========== ==========
-rising-edge flops, whole block            SS      415.4 to 443.9 ps        430.4 ps   28.5 ps
-rising-edge flops, whole block            FF      250.6 to 273.0 ps        262.0 ps   22.4 ps
-all flops, whole block                    SS      415.4 to 447.0 ps        431.4 ps   31.7 ps
-SRAM clock pins (96)                      SS      424.0 to 447.4 ps        433.8 ps   23.4 ps
-SRAM clock pins (96)                      FF      261.9 to 277.5 ps        267.3 ps   15.6 ps
+rising-edge flops, whole block            SS      429.1 to 457.6 ps        443.2 ps   28.5 ps
+rising-edge flops, whole block            FF      250.8 to 279.1 ps        263.7 ps   28.3 ps
+all flops, whole block                    SS      429.1 to 464.1 ps        444.4 ps   35.0 ps
+SRAM clock pins (96)                      SS      430.8 to 456.0 ps        443.1 ps   25.3 ps
+SRAM clock pins (96)                      FF      258.8 to 279.7 ps        267.2 ps   21.0 ps
 ========================================= ======= ======================== ========== ==========
 
-The eight slice clock pins are reached 195.2 to 200.0 ps after the ``clk`` pin
-at SS and 124.8 to 130.3 ps at FF. The figures rest on the typical-only SRAM
+The eight slice clock pins are reached 186.4 to 192.1 ps after the ``clk`` pin
+at SS and 113.0 to 124.1 ps at FF. The figures rest on the typical-only SRAM
 views and are estimates.
 
 Each compact slice holds 23 spare clusters and the compact top 12, of the

@@ -820,43 +820,54 @@ Compact slice floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The compact slice keeps the standard slice's four macro columns, their
-orientations and order, the corridor and the pin sides, and narrows both
-channels from 22.23 to 16.56 um. The reasons come from the diagnosis of the
-release 1.3 slice and from three floorplan attempts, recorded in the run
-records (runs cd-1 and fa-1 to fa-3):
+orientations and order, the corridor and the pin sides. Channel 1 narrows
+from 22.23 to 17.4 um and channel 2 to 15.728 um. The reasons come from the
+diagnosis of the release 1.3 slice and from five floorplan attempts, recorded
+in the run records (runs cd-1 and fa-1 to fa-5):
 
 * Routing, not cell area, sets the channel widths, and the demand across the
   channels is low. At the busiest cut, 260 of 617 M3 tracks and 188 of 373 open
-  M5 tracks cross channel 1, and 241 and 209 cross channel 2, so a quarter less
-  width leaves about 60% of the tracks in use. The tightest spots lie at the
-  pin edges, in the rows under column C and among the selection's compare
-  cells, and a narrower channel does not add to their demand.
-* Every hop of the walk keeps its length, and the channels' widths shorten the
-  crossings. The worst path at 1,000 ps in the standard slice is the
+  M5 tracks cross channel 1, and 241 and 209 cross channel 2, so about a
+  quarter less width leaves about 60% of the tracks in use. The tightest spots
+  lie at the pin edges, at the macro corners next to the corridor and among the
+  selection's compare cells.
+* Every hop of the walk keeps its length, and the narrower channels shorten
+  the crossings. The worst path at 1,000 ps in the standard slice is the
   selection's compare, with 13 ps of wire, and the level 5 to level 6 hop has
   187.9 ps of slack. Taking the small maps out of the columns (the height
   lever) would save about 2,400 um2 but lengthen that hop and add wires to the
-  rows under column C, and its first attempt stopped in global placement,
-  because the flow's channel regions reach down to the lowest macro edge.
+  rows under column C, and its attempt stopped in global placement, because the
+  flow's channel regions reach down to the lowest macro edge.
 * The propagation map stays at the outer end of column C, beside result
   memory 0, the selection logic and the response pins, since it is read in
   the same cycle as the result memories and feeds the selection's first
   cycle. The association map stays at the outer end of column B, beside the
   request pins and level 0.
-* A soft placement blockage of 2 x 4 um in channel 1 at the southwest corner
-  of level 5 keeps cells from the pins where level 5's read data turn into the
-  corridor. Without it, global route ended one track short there.
+* The M5 strap pairs repeat every 2.7 um from 0.74 um. A pair within 0.15 um
+  of an SRAM's pin edge puts its M4 to M5 vias beside the ends of the pin
+  wires, closer than M4's 40 nm, as the third attempt showed at sign-off. The
+  channels split the width unequally so that the pin edges of columns B, C
+  and D (34.12, 67.56 and 83.288 um) stand at least 0.66 um clear of the
+  pairs, and column A's stays 0.22 um clear, as in the standard slice. Channel
+  1, the busier, takes the larger share.
+* Column B is 10.3 um shorter than column C, so its macros stand 1 um apart
+  instead of two M4 tracks. The junctions where level 5's address pins meet
+  level 3's read data, and level 3's meet level 1's, gain about 20 M4 tracks
+  for their escapes.
+* Soft placement blockages keep cells from the pins where global route ran
+  short in the attempts: 4 x 4 um in channel 1 at the southwest corner of
+  level 5, where its read data turn into the corridor, 2 x 2 um in channel 1 at
+  the junction of levels 5 and 3, and 2 x 4 um in channel 2 at the southeast
+  corner of level 6.
 
 The outline follows from these choices. The height is column C's 147.79 um
 (21.6 + 84 + 42 um of macros and two gaps of two M4 tracks) over a corridor of
 19.4 um, 167.4 um on the row grid. The width is four columns of 16.72 um and
-two channels of 16.564 um, 100.008 um on the site grid, which gives
+channels of 17.4 and 15.728 um, 100.008 um on the site grid, which gives
 16,741.3 um2. The synthesized cells and macros (1,030.5 and 8,849.7 um2) start
 at 59.0% of it. The pins keep their sides: requests over channel 1 and
 responses over channel 2 on the outer edge, and ``cfg_*``, ``clk``,
-``rst_n`` and scan on the inner edge at the corridor. The M5 straps keep
-their pitch of 2.7 um and offset, which clear every SRAM pin edge of the
-compact columns too.
+``rst_n`` and scan on the inner edge at the corridor.
 
 Compact top floorplan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -892,8 +903,8 @@ the tie nets are routed with every other net.
 =========== ========================= ======= ========== ========================
 level       clusters                  gates   tie cells  farthest logic cell
 =========== ========================= ======= ========== ========================
-slice       23 full                   184     69         24.9 um
-top         4 full, 8 port            64      20         226.3 um (spine)
+slice       23 full                   184     69         23.2 um
+top         4 full, 8 port            64      20         226.4 um (spine)
 =========== ========================= ======= ========== ========================
 
 The slice's grid is release 1.3's 6 x 8 points over the compact outline, a
@@ -906,8 +917,8 @@ from the west strip or a port strip.
 Compact revisions
 ~~~~~~~~~~~~~~~~~
 
-One ECO round at each level, at 1,000 ps, started at +87.5 ps (slice) and
-+72.9 ps (top) in the flow's own timing and changed no cell (runs ce-s1 and
-ce-t1), so the 1.0 GHz revision has the base's layouts, netlists and
+One ECO round at each level, at 1,000 ps, started at +87.3 ps (slice) and
++106.8 ps (top) in the flow's own timing and changed no cell (runs ce-s2 and
+ce-t2), so the 1.0 GHz revision has the base's layouts, netlists and
 parasitics at both levels. The compact's timing budget is the standard
 product's. Its figures at sign-off are in the run records and the README.

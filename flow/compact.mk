@@ -14,7 +14,7 @@ CSLICE_ABSTRACT = $(CSLICE)/abstract
 COMPACT_SCRIPTS = flow/compact
 
 # the floorplan that the compact builds on, among the attempts of its record
-COMPACT_FLOORPLAN ?= $(COMPACT_SCRIPTS)/attempt3.tcl
+COMPACT_FLOORPLAN ?= $(COMPACT_SCRIPTS)/attempt5.tcl
 COMPACT_SPARES = $(COMPACT_SCRIPTS)/spare_slice.tcl
 
 # synthesis of the release 1.3 rtl, afresh
@@ -327,7 +327,8 @@ compact-floorplan: $(COMPACT_CHECK_DEPS)
 	@grep -v '^\[' $(COMPACT_CHECKS)/floorplan_top.log
 
 # The check must fail on a compact slice whose level 6 memory drops 2 um down its
-# column, and on a compact top a row taller.
+# column, on one whose level 1 memory moves 0.6 um west under a strap pair, and on
+# a compact top a row taller.
 compact-floorplan-fault: $(COMPACT_CHECK_DEPS)
 	@mkdir -p $(COMPACT_FAULTS)
 	awk '/^ *- u_level6\.u_memory\.u_macro / { $$(NF - 3) = $$(NF - 3) - 2000 } { print }' \
@@ -336,6 +337,12 @@ compact-floorplan-fault: $(COMPACT_CHECK_DEPS)
 	! LEVEL=slice DEF=$(COMPACT_FAULTS)/slice.def LEFS="$(SLICE_CHECK_LEFS)" $(COMPACT_FLOORPLAN_CHECK) \
 	  > $(COMPACT_FAULTS)/slice.log 2>&1
 	grep '^FAIL u_level6.u_memory.u_macro stands 2.096 um below' $(COMPACT_FAULTS)/slice.log
+	awk '/^ *- u_level1\.u_memory\.u_macro / { $$(NF - 4) = $$(NF - 4) - 600 } { print }' \
+	  $(CSLICE_PLACED_DIR)/3_place.def > $(COMPACT_FAULTS)/slice_strap.def
+	! LEVEL=slice DEF=$(COMPACT_FAULTS)/slice_strap.def LEFS="$(SLICE_CHECK_LEFS)" $(COMPACT_FLOORPLAN_CHECK) \
+	  > $(COMPACT_FAULTS)/slice_strap.log 2>&1
+	grep '^FAIL M5 strap at [0-9.]* to [0-9.]* um within 0.15 um of the pin edge of u_level1.u_memory.u_macro' \
+	  $(COMPACT_FAULTS)/slice_strap.log
 	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/echo "DIEAREA ( 0 0 ) ( \1 $$((\2 + 5000)) ) ;"/e' \
 	  $(CTOP)/place.def > $(COMPACT_FAULTS)/top.def
 	! cmp -s $(CTOP)/place.def $(COMPACT_FAULTS)/top.def
@@ -362,6 +369,8 @@ endef
 $(eval $(call compact_attempt_picture,1,3_place))
 $(eval $(call compact_attempt_picture,2,2_floorplan))
 $(eval $(call compact_attempt_picture,3,3_place))
+$(eval $(call compact_attempt_picture,4,3_place))
+$(eval $(call compact_attempt_picture,5,3_place))
 
 # the floorplan database as DEF
 $(CSLICE_PLACED_DIR)/2_floorplan.def: $(CSLICE_FLOORPLAN)
@@ -376,4 +385,5 @@ doc/images/compact_top_routed.png: compact-top
 
 .PHONY: compact-pictures
 compact-pictures: doc/images/compact_attempt1.png doc/images/compact_attempt2.png doc/images/compact_attempt3.png \
+  doc/images/compact_attempt4.png doc/images/compact_attempt5.png \
   doc/images/compact_top_routed.png

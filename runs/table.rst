@@ -106,12 +106,19 @@ drc-13t  top          drc, seed 2  n/a      n/a      n/a      n/a        0      
 drc-13u  top          drc, seed 2  n/a      n/a      n/a      n/a        0         other three new tops, PASS
 cd-1     slice        diagnosis    +52.4    0        n/a      0          n/a       release 1.3 base at 1,000 ps
 fa-1     slice        route        +69.4    0        +9.1     1 track    0         compact, 16,741.3 die
-fa-2     slice        placement    failed   failed   n/a      n/a        n/a       compact, 16,535.2 die, GPL-0303
+fa-2     slice        placement    failed   failed   n/a      n/a        n/a       compact, 16,535.2 die, no rows
 fa-3     slice        final        +107.5   0        +9.8     0          0         compact, 16,741.3 die
-ct-1     top          final        +96.1    0        +7.6     0          0         compact, 167,558 die
-ce-s1    slice        ECO round 1  +87.5    0        +9.8     n/a        0         compact, 0 changed, 1,000 ps
-ce-t1    top          ECO round 1  +72.9    0        +7.6     n/a        0         compact, 0 changed, 1,000 ps
-so-cs1   slice        sign-off     +113.2   0        +9.4     0          0         compact, 1,040 ps, PASS
-so-ces1  slice        sign-off     +93.2    0        +9.4     0          0         compact, 1,000 ps, PASS
-drc-14s  slice        drc, seeds   n/a      n/a      n/a      n/a        0         compact, seeds 2, 3, PASS
+ct-1     top          final        +96.1    0        +7.6     0          0         compact of fa-3, 167,558 die
+ce-s1    slice        ECO round 1  +87.5    0        +9.8     n/a        0         fa-3, 0 changed, 1,000 ps
+ce-t1    top          ECO round 1  +72.9    0        +7.6     n/a        0         ct-1, 0 changed, 1,000 ps
+so-cs1   slice        sign-off     +113.2   0        +9.4     0          0         fa-3, 1,040 ps, PASS
+so-ces1  slice        sign-off     +93.2    0        +9.4     0          0         fa-3, 1,000 ps, PASS
+drc-14s  slice        drc, seeds   n/a      n/a      n/a      n/a        0         fa-3, seeds 2, 3, PASS
+so-ct1   top          sign-off     +93.7    0        +8.3     0          62        ct-1, 1,040 ps, FAIL drc M4.S.2
+so-cet1  top          sign-off     +70.5    0        +8.3     0          62        ct-1, 1,000 ps, FAIL drc M4.S.2
+fa-4     slice        route        +112.7   0        +8.9     2 tracks   0         channels 16.95, 16.178
+fa-5     slice        final        +113.3   0        +9.8     0          0         channels 17.4, 15.728, compact
+ct-2     top          final        +130.0   0        +9.7     0          0         compact of fa-5, 167,558 die
+ce-s2    slice        ECO round 1  +87.3    0        +9.8     n/a        0         fa-5, 0 changed, 1,000 ps
+ce-t2    top          ECO round 1  +106.8   0        +9.7     n/a        0         ct-2, 0 changed, 1,000 ps
 ======== ============ ============ ======== ======== ======== ========== ========= ==================

@@ -53,19 +53,31 @@ set site_width 0.054
 set track 0.048
 set stack_gap [expr {2 * $track}]
 set column_width [lindex [master_size u_level0.*] 0]
+# a column shorter than the tallest may spread its macros, {column gap} in column_gaps
+if {![info exists column_gaps]} { set column_gaps {} }
+proc column_gap {column} {
+  global column_gaps stack_gap
+  expr {[dict exists $column_gaps $column] ? [dict get $column_gaps $column] : $stack_gap}
+}
 set tallest 0.0
 set placed_patterns {}
+set column 0
 foreach {orientation patterns} $columns {
-  set height [expr {-$stack_gap}]
+  set gap [column_gap $column]
+  set height [expr {-$gap}]
   foreach pattern $patterns {
-    set height [expr {$height + [lindex [master_size $pattern] 1] + $stack_gap}]
+    set height [expr {$height + [lindex [master_size $pattern] 1] + $gap}]
     lappend placed_patterns $pattern
   }
   set tallest [expr {max($tallest, $height)}]
+  incr column
 }
+# Channel 2 takes what channel 1 leaves of the width, so both may differ.
 set die_height [expr {ceil(($tallest + $corridor) / $row_height - 1e-6) * $row_height}]
-set die_width [expr {round((4 * $column_width + 2 * $channel) / $site_width) * $site_width}]
-set channel [expr {($die_width - 4 * $column_width) / 2}]
+if {![info exists channels]} { set channels [list $channel $channel] }
+set die_width [expr {round((4 * $column_width + [lindex $channels 0] + [lindex $channels 1]) / $site_width) * $site_width}]
+set channel [lindex $channels 0]
+set channel2 [expr {$die_width - 4 * $column_width - $channel}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
@@ -93,7 +105,7 @@ foreach {orientation patterns} $columns {
     if {$orientation eq "R0"} { set x [expr {$x + $column_width - $width}] }
     place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation -exact
     $macro setPlacementStatus FIRM
-    set top [expr {$y - $stack_gap}]
+    set top [expr {$y - [column_gap $column]}]
   }
   incr column
 }
@@ -140,8 +152,8 @@ foreach inst [$block getInsts] {
   if {[string match SDF* [$master getName]]} { incr flops }
 }
 set report [open $::env(REPORTS_DIR)/2_floorplan.txt w]
-puts $report [format "outline %.3f x %.3f um, %.1f um2, tallest column %.2f um, corridor %.2f um, channels %.3f um" \
-  $die_width $die_height [expr {$die_width * $die_height}] $tallest [expr {$die_height - $tallest}] $channel]
+puts $report [format "outline %.3f x %.3f um, %.1f um2, tallest column %.2f um, corridor %.2f um, channels %.3f and %.3f um" \
+  $die_width $die_height [expr {$die_width * $die_height}] $tallest [expr {$die_height - $tallest}] $channel $channel2]
 puts $report [format "synthesized cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
   $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($die_width * $die_height)}]]
 puts $report [format "with scan flops and taps %.1f um2, utilization %.1f%%, %d scan flops" \
