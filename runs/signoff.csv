@@ -195,34 +195,34 @@ merino_slice_compact,bench_latency_cycles,22
 merino_slice_compact,bench_lookup_slots_pct,100
 merino_slice_compact,bench_workload_end_ns,6458.8
 merino_slice_compact,bench_workload_start_ns,2298.8
-merino_slice_compact,cell_area_um2,1418.69
+merino_slice_compact,cell_area_um2,1452.97
 merino_slice_compact,core_area_um2,16687.3
 merino_slice_compact,die_area_um2,16741.3
 merino_slice_compact,excepted_endpoints,0
 merino_slice_compact,exceptions,2
-merino_slice_compact,hold_slack_ns,0.009408
+merino_slice_compact,hold_slack_ns,0.009096
 merino_slice_compact,period_ns,1.04
-merino_slice_compact,power_mw,72.0671
-merino_slice_compact,setup_slack_ns,0.113218
+merino_slice_compact,power_mw,72.3261
+merino_slice_compact,setup_slack_ns,0.115606
 merino_slice_compact,synth_cells,6852
 merino_slice_compact,timed_endpoints,10476
-merino_slice_compact,wire_length_um,118680
+merino_slice_compact,wire_length_um,130639
 merino_slice_compact_eco,bench_latency_cycles,22
 merino_slice_compact_eco,bench_lookup_slots_pct,100
 merino_slice_compact_eco,bench_workload_end_ns,6210.4
 merino_slice_compact_eco,bench_workload_start_ns,2210.4
-merino_slice_compact_eco,cell_area_um2,1418.69
+merino_slice_compact_eco,cell_area_um2,1452.97
 merino_slice_compact_eco,core_area_um2,16687.3
 merino_slice_compact_eco,die_area_um2,16741.3
 merino_slice_compact_eco,excepted_endpoints,0
 merino_slice_compact_eco,exceptions,2
-merino_slice_compact_eco,hold_slack_ns,0.009408
+merino_slice_compact_eco,hold_slack_ns,0.009096
 merino_slice_compact_eco,period_ns,1
-merino_slice_compact_eco,power_mw,73.4476
-merino_slice_compact_eco,setup_slack_ns,0.093219
+merino_slice_compact_eco,power_mw,73.717
+merino_slice_compact_eco,setup_slack_ns,0.095606
 merino_slice_compact_eco,synth_cells,6852
 merino_slice_compact_eco,timed_endpoints,10476
-merino_slice_compact_eco,wire_length_um,118680
+merino_slice_compact_eco,wire_length_um,130639
 merino_top,bench_latency_cycles,22
 merino_top,bench_lookup_slots_pct,100
 merino_top,bench_workload_end_ns,6458.8
@@ -427,3 +427,37 @@ merino_top-spare-grade,setup_slack_ns,0.002592
 merino_top-spare-grade,synth_cells,1107
 merino_top-spare-grade,timed_endpoints,5460
 merino_top-spare-grade,wire_length_um,100669
+merino_top_compact,bench_latency_cycles,22
+merino_top_compact,bench_lookup_slots_pct,100
+merino_top_compact,bench_workload_end_ns,6458.8
+merino_top_compact,bench_workload_start_ns,2298.8
+merino_top_compact,cell_area_um2,493.416
+merino_top_compact,core_area_um2,166667
+merino_top_compact,die_area_um2,167558
+merino_top_compact,excepted_endpoints,4
+merino_top_compact,exceptions,6
+merino_top_compact,hold_slack_ns,0.010013
+merino_top_compact,max_delays_ns,1.04
+merino_top_compact,period_ns,1.04
+merino_top_compact,power_mw,579.482
+merino_top_compact,setup_slack_ns,0.138542
+merino_top_compact,synth_cells,1114
+merino_top_compact,timed_endpoints,5460
+merino_top_compact,wire_length_um,94235
+merino_top_compact_eco,bench_latency_cycles,22
+merino_top_compact_eco,bench_lookup_slots_pct,100
+merino_top_compact_eco,bench_workload_end_ns,6210.4
+merino_top_compact_eco,bench_workload_start_ns,2210.4
+merino_top_compact_eco,cell_area_um2,493.416
+merino_top_compact_eco,core_area_um2,166667
+merino_top_compact_eco,die_area_um2,167558
+merino_top_compact_eco,excepted_endpoints,4
+merino_top_compact_eco,exceptions,6
+merino_top_compact_eco,hold_slack_ns,0.010013
+merino_top_compact_eco,max_delays_ns,2.04
+merino_top_compact_eco,period_ns,1
+merino_top_compact_eco,power_mw,590.643
+merino_top_compact_eco,setup_slack_ns,0.115342
+merino_top_compact_eco,synth_cells,1114
+merino_top_compact_eco,timed_endpoints,5460
+merino_top_compact_eco,wire_length_um,94235

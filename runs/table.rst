@@ -121,4 +121,10 @@ fa-5     slice        final        +113.3   0        +9.8     0          0      
 ct-2     top          final        +130.0   0        +9.7     0          0         compact of fa-5, 167,558 die
 ce-s2    slice        ECO round 1  +87.3    0        +9.8     n/a        0         fa-5, 0 changed, 1,000 ps
 ce-t2    top          ECO round 1  +106.8   0        +9.7     n/a        0         ct-2, 0 changed, 1,000 ps
+so-cs2   slice        sign-off     +115.6   0        +9.1     0          0         fa-5, 1,040 ps, PASS
+so-ces2  slice        sign-off     +95.6    0        +9.1     0          0         fa-5, 1,000 ps, PASS
+so-ct2   top          sign-off     +138.5   0        +10.0    0          0         ct-2, 1,040 ps, PASS
+so-cet2  top          sign-off     +115.3   0        +10.0    0          0         ct-2, 1,000 ps, PASS
+drc-14s2 slice        drc, seeds   n/a      n/a      n/a      n/a        0         fa-5, seeds 2, 3, PASS
+drc-14t  top          drc, seed 2  n/a      n/a      n/a      n/a        0         ct-2, 339 windows, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
