@@ -123,8 +123,9 @@ Lesser points taken into the design:
   (Merino-RLE specification, Timing budget).
 * The window in which a pipeline 0 lookup overtakes a configuration word is
   stated (Merino-RLE interface, Ordering), and ``+test=tables`` checks it.
-* The falling-edge scan flops stand at the head of their chains (Merino-RLE
-  specification, Test).
+* Each slice chain starts with a rising-edge flip-flop, and in chain 2p+1 the
+  192 falling-edge write-data registers follow it, so that chain shifts its
+  1,051 flip-flops in 1,050 cycles (Merino-RLE specification, Test).
 * Slice timing views are written one corner a session without
   ``set_driving_cell``, with 5 ps of hold kept inside the slice (Merino-RLE
   specification, Timing budget).

@@ -157,9 +157,11 @@ Scan
 The block has 18 scan chains of mux-D flops, from ``scan_in[n]`` to
 ``scan_out[n]``. They shift at 100 MHz with ``scan_en`` at 1, and ``scan_en``
 must be 0 in mission mode. The rising-edge flops are SDFH cells and the
-falling-edge write-data registers SDFL cells, and the falling-edge flops stand
-at the head of their chains. ASAP7's scan flops have only an inverted output,
-so a chain of an odd length inverts.
+falling-edge write-data registers SDFL cells. Each slice chain starts with a
+rising-edge flip-flop. In chain 2p+1 the 192 falling-edge write-data registers
+follow it, and each change of edge is a half-cycle step, so that chain shifts
+its 1,051 flip-flops in 1,050 cycles. ASAP7's scan flops have only an inverted
+output, so a chain of an odd length inverts.
 
 ======= ============ ====== ============ ========== ===========
 chains  through      flops  falling-edge  polarity   shift cycles

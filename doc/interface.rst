@@ -253,14 +253,16 @@ word must be sent before its last chunk. Chunks may come in any order before the
 last one. Address bits above the table's depth are ignored. A beat with a
 reserved command, or a write chunk with target 11 to 15, is dropped and has no
 effect. A commit ignores the target, chunk and data fields and address bit 47.
-The staging word is not cleared by a write or by reset, but a word whose last
-chunk was not accepted before a reset is never written, so software sends every
-chunk of that word again.
+Neither a write nor a reset clears the staging word, so a last chunk accepted
+after a reset merges the chunks accepted before it. Software sends every chunk
+of such a word again.
 
 A commit sets the epoch of table t to e and makes table t live. Lookups then use
-root {t, e}. Software writes the nodes of the epoch that lookups do not use, and
-commits it when the table is whole. The association map, the propagation map and
-the result memory are written in place.
+root {t, e}. Only the root has an epoch. Nodes of levels 1 to 7 and result
+entries are shared by both epochs and every table, so software writes a new
+epoch's nodes and entries where the live epoch does not reach, and commits it
+when the table is whole. A word of the association map or the propagation map
+takes effect at its own bubble.
 
 Ordering
 ~~~~~~~~
@@ -288,9 +290,9 @@ configuration queue is empty.
 Configuration rate
 ~~~~~~~~~~~~~~~~~~
 
-The top holds at most two items that have not started. It drops ``req_ready[0]``
-for the cycle after an edge at which an item is left waiting, and keeps it low
-while any item waits, so no accepted beat is lost. When the last beats of
+The top holds at most two items that have not started. When an item waits
+(S(i) > T(i) + 1), ``req_ready[0]`` is low before edges T(i) + 2 to S(i), so
+pipeline 0 accepts no request at them and no accepted beat is lost. When the last beats of
 successive items are at least R(i-1) + 1 edges apart, no item ever waits. Twenty
 edges between items always suffice, and pipeline 0 then loses no cycle other
 than its bubbles. Faster configuration traffic is legal and is written
@@ -304,12 +306,14 @@ first rising edge at which the first synchronizer stage samples ``rst_n`` low. A
 edge t+3 ``req_ready`` falls on all pipelines, and at edge t+4 all control state
 of the top and of every slice is reset: the pipelines' valid bits, the
 configuration parser and queue, and every table's epoch and live bits. The last
-request accepted before reset is accepted at edge t+3.
+request accepted before reset is accepted at edge t+3. From power-up until edge
+t+4 of the first reset, ``req_ready`` and ``rsp_valid`` are unspecified, and no
+request is presented before the first reset ends.
 
 Every response presented after an edge up to t+3 is delivered. Requests whose
 response would be presented after edge t+4 or later, which are those accepted at
-edges t-18 to t+3, are discarded without a response, as is a half-gathered word
-and every item that has not been written. A word is written to every slice when
+edges t-18 to t+3, are discarded without a response, as is every item that has
+not been written. A word is written to every slice when
 its payload lands (edge S+R+2) at edge t+4 or earlier, and never when it would
 land later. The tables keep their contents otherwise. ``rsp_valid`` is low from edge t+4 until
 responses to new requests come out.
@@ -326,8 +330,9 @@ register is reset at edge t+4.
 Scan
 ----
 
-With ``scan_en`` high each chain shifts by one flip-flop on every rising edge of
-``clk``, from ``scan_in[n]`` to ``scan_out[n]``. Chains through the top's logic
-never end on the first stage of the reset synchronizer. The falling-edge write
-data registers of each slice stand at the head of their chains. Shift runs at
-100 MHz.
+With ``scan_en`` high each chain shifts on every rising edge of ``clk``, from
+``scan_in[n]`` to ``scan_out[n]``. Chains through the top's logic never end on
+the first stage of the reset synchronizer. Each slice chain starts with a
+rising-edge flip-flop. In chain 2p+1 the 192 falling-edge write-data registers
+follow it, and each change of edge is a half-cycle step, so that chain shifts
+its 1,051 flip-flops in 1,050 cycles. Shift runs at 100 MHz.

@@ -477,9 +477,11 @@ chains      through       length
 16, 17      top logic     219 and 218 flops
 =========== ============= ==========================
 
-The falling-edge registers stand at the head of their chains. No chain ends on
-the first stage of the reset synchronizer. Shift runs at 100 MHz, and loading a
-slice chain takes 1,052 cycles, about 10.5 us. The chain lengths are those of
+Each slice chain starts with a rising-edge flip-flop. In chain 2p+1 the 192
+falling-edge write-data registers follow it, and each change of edge is a
+half-cycle step, so that chain shifts its 1,051 flip-flops in 1,050 cycles. No
+chain ends on the first stage of the reset synchronizer. Shift runs at 100 MHz,
+and loading a slice chain takes 1,052 cycles, about 10.5 us. The chain lengths are those of
 the routed layouts, and the integration notes give their polarity. ``scan_en`` is held constant by case analysis in
 both modes and is not timed as a signal. Its port buffer and fanout tree are
 therefore inserted explicitly.
