@@ -127,4 +127,6 @@ so-ct2   top          sign-off     +138.5   0        +10.0    0          0      
 so-cet2  top          sign-off     +115.3   0        +10.0    0          0         ct-2, 1,000 ps, PASS
 drc-14s2 slice        drc, seeds   n/a      n/a      n/a      n/a        0         fa-5, seeds 2, 3, PASS
 drc-14t  top          drc, seed 2  n/a      n/a      n/a      n/a        0         ct-2, 339 windows, PASS
+r1.4     both         release 1.4  +95.6    0        +9.1     0          0         4 of 4 PASS under the bars
+drc-14t3 top          drc, seed 3  n/a      n/a      n/a      n/a        0         ct-2, 339 windows, PASS
 ======== ============ ============ ======== ======== ======== ========== ========= ==================
